@@ -1,0 +1,25 @@
+# scan engine partition, four copies in rpe_top
+kind = "block"
+kit = "asap7"
+
+# twice the planned 25,000 cells of one engine
+cells = 50000
+
+[limits]
+# 3% per rail in all, shared with the top's 2.0%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
