@@ -553,7 +553,7 @@ Resets
      - all of the above
      - the pass-through and the memories
 
-Each reset is asynchronous at its pin and is synchronized with two flops in its own domain, so it takes effect and ends two to three cycles of its clock after the pin. No port takes a transfer while the logic behind it is in reset: ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_axis_tvalid`` are low during a core reset, and ``awready``, ``wready`` and ``arready`` are low while either domain is in reset. The memories are not cleared, so after power-up software loads every table before it sets ``CTRL.enable``.
+Each reset is asynchronous at its pin and is synchronized with two flops in its own domain. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and, through a copy of the same delay, to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises. No port takes a transfer while the logic behind it is in reset: ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_axis_tvalid`` are low during a core reset, and ``awready``, ``wready`` and ``arready`` are low while either domain is in reset. The memories are not cleared, so after power-up software loads every table before it sets ``CTRL.enable``.
 
 Pass-through
 ------------

@@ -1,0 +1,76 @@
+Design review
+=============
+
+The architecture plan, from which the specification was written, was reviewed before design work began. The reviewers had no part in the plan and worked from the requirements and the plan alone. They worked concrete cases through it step by step, recomputed its budgets across boundaries and corners, and reported only faults that they could show with a failing case. The review gave twelve findings. The plan was corrected for each, and the specification describes the corrected design.
+
+The last column names the test or run that checks each fix. None of them had been run when this table was written, and their results are kept with the run records. A later change to the architecture is reviewed in the same way and its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Four flows, one per engine, with 1,500-byte packets sent one after another. Once engine 0's buffer is full, ingress takes one beat per 16 cycles and the next packet waits until the current one is almost scanned, about 1.03 payload bytes per cycle against 4.0. The planned figure counted only cycles in which every engine held input, so it would still have read 4.0.
+     - serious
+     - Beats of different engines interleave beat by beat, ``s_axis_engine_ready[3:0]`` shows which engines can take a beat, and ``scan_bytes_per_cycle`` counts every cycle of a window of at least 10,000 cycles of interleaved traffic.
+     - bench test=workload, bench test=backpressure
+   * - 2
+     - Short packets on one engine while ``m_axis_tready`` is low for 48 cycles. The engine stops, ingress still takes header-only beats, and the matcher sends a third vector over one of the two held ones. Every later packet on that engine is combined with another packet's header hits.
+     - serious
+     - Vectors carry the packet tag. Each engine queues three vectors and returns credits on ``hdr_ready``, the matcher waits for a credit, and the combiner checks the tag.
+     - bench test=backpressure, tag-match assertion in the engine
+   * - 3
+     - A1 ends inside a split string, B1 has a 4-byte payload, and A2's context is read when B1 starts, about 12 cycles before A1 is saved. A2 starts from A's state before A1 and misses the string, and its own save later overwrites A1's bitmap.
+     - serious
+     - A restore compares its flow with every packet still in the engine and takes that packet's final states and bitmap by bypass, or waits for its save.
+     - bench test=flow_context
+   * - 4
+     - The string ``|00 00 00 00|`` shared by four rules, in a 1,460-byte zero-filled payload. The DFA accepts at every byte from the fourth, and each accept costs four rule-table reads and fires four alerts. The engine runs at 0.25 byte per cycle (1/32 with eight groups accepting together) and the alert port saturates.
+     - serious
+     - Per engine and packet, a 256-bit mask of accepting states already combined and a 256-bit mask of rules already fired. Each rule alerts at most once per packet, and the specification states the accept density at which the rate holds.
+     - bench test=workload (zero runs and repeated strings, with the rate figure still at least 4.0), bench test=accept_burst
+   * - 5
+     - An ICMP echo with a rule on protocol 1. Such packets got no header hits, so the rule could never fire, and their 28 header bytes were scanned as payload.
+     - moderate
+     - Protocol and addresses are matched for every IPv4 packet, ports and flags only where present. Payload starts after the IPv4 header, after a TCP or UDP header, or 8 bytes into an ICMP header.
+     - bench test=protocols
+   * - 6
+     - A SYN with ``flow_start`` and no payload never reached its engine, so the next data packet started from the previous flow's states and bitmap and fired a rule on one new match. After power-up or a DFA reload, a restore reads a random or stale row, and with an unknown address the kit's model corrupts the whole bank.
+     - serious
+     - Each packet reaches its engine, as an empty word when it has no payload. A 256-bit row-valid vector, cleared by reset and by the context clear, makes an invalid row restore as the start state.
+     - bench test=flow_context, bench test=table_load
+   * - 7
+     - The kit's SRAM models merge a write into the row with an OR, so a saved state 35 followed by 84 reads back 119, and the 64 x 256 master has no model. RTL runs on a clean wrapper model pass while netlist runs on the kit's models fail.
+     - serious
+     - One project model per master, used in RTL and netlist runs alike. A write overwrites the row, a read during a write returns the old row, the output is unknown after a cycle with ``ce_in`` low, and an unknown address corrupts the array.
+     - gate-level bench runs on the netlists of both levels
+   * - 8
+     - ``rst_n`` pulses at beat 40 of a 94-beat packet. The upstream is not reset and goes on with beat 41, which is parsed as a header.
+     - moderate
+     - After a core reset, each engine's stream discards beats through its next ``tlast``.
+     - bench test=core_reset
+   * - 9
+     - The twelve partition macros are 192.3 um wide in a row, and six facing pairs need channels of about 7 um, so the row needs about 235 um against a 215 um partition. The die derived from it would be wrong at freeze.
+     - serious
+     - Flow context and rule table placed R90 in the band along the pin edge, and a row of ten macros in five pairs with channels of at least 7 um (194 um). A fallback sizing applies if the grid cannot reach the rotated macros' supply pins.
+     - engine floorplan and placement run, floorplan check in CI
+   * - 10
+     - With the header macros R0 (46.8 um tall) in a 56 um spine, only M6 crosses them horizontally. It has 731 tracks there, about 470 of them usable after straps and reserve, against the 544 pass-through bits and the matcher's own wires.
+     - moderate
+     - Header macros placed R90 (33.25 um tall), leaving about 20 um of free M2, M4 and M6 beside them, and the pass-through held to 70% of the free horizontal tracks in any column.
+     - top global route, with its congestion map over the spine
+   * - 11
+     - ``FAx1`` has integer drive and no banned name, but its carry output is an inverted three-input majority, the function of the banned ``MAJIxp5``. Synthesis maps counters and comparators onto it.
+     - moderate
+     - The cell-list script finds majority gates by Liberty function as well as by name, so ``FAx1`` is removed.
+     - cell-list test, banned-cell check on every final netlist
+   * - 12
+     - About 233 pins on the south edge against 125 slots on M5 at two-track spacing in a 12 um channel.
+     - minor
+     - The centre channel is as wide as its pins need on M5 and M7, about 20 um, and holds the port registers.
+     - floorplan check in CI (pin placement)
