@@ -357,7 +357,7 @@ Alerts of one engine leave in the order they fire. Header-only alerts leave in a
 Registers
 ---------
 
-Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads of unlisted addresses return zero, and writes to them are ignored. Every access that is not aborted by a core reset gets OKAY.
+Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads of unlisted addresses and of write-only registers return zero, and writes to unlisted addresses and read-only registers are ignored. Every access that is not aborted by a core reset gets OKAY.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -530,7 +530,7 @@ Where requests meet
    * - an AXI4-Lite access in the first cycle after a reset ends
      - the slave takes it once both domains are out of reset, and answers it normally
    * - a core reset during an AXI4-Lite access
-     - an access that has reached the core side is answered with SLVERR, the write is lost and the read returns zero; the slave takes no new access until the core reset ends
+     - an access taken before or in the cycle the reset reaches the front end is answered with SLVERR and a read returns zero; a write may or may not have been done, and a table row written before the reset keeps its new content; the slave takes no new access until the core reset ends
    * - an AXI4-Lite reset during an access
      - the access is dropped without a response; a write that has reached the core side is still done; a new access is taken once the core side has finished the old one
 

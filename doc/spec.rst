@@ -111,7 +111,7 @@ Each engine output is driven by a register and each engine input goes into a reg
    * - ``feed_count``
      - 3
      - in
-     - valid bytes, 0 to 4, from byte 0 up
+     - valid bytes, 1 to 4 from byte 0 up, or 0 in the single word of a packet without payload
    * - ``feed_sop``, ``feed_eop``
      - 1
      - in
