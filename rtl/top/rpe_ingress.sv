@@ -1,0 +1,291 @@
+module rpe_ingress #(
+  parameter int QUEUE_DEPTH  = 2,
+  parameter int HEADER_DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+
+  input  logic [127:0] s_axis_tdata,
+  input  logic [15:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic [12:0]  s_axis_tuser,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  output logic [3:0]   s_axis_engine_ready,
+
+  output logic         beat_valid,
+  output logic [1:0]   beat_engine,
+  output logic [127:0] beat_data,
+  output logic [3:0]   beat_index,
+  output logic         beat_last,
+  output logic [4:0]   beat_bytes,
+  output logic [7:0]   beat_flow,
+  output logic         beat_flow_start,
+  output logic [1:0]   beat_zone,
+  output logic [7:0]   beat_tag,
+
+  input  logic [3:0]   parse_release,
+  input  logic [3:0]   steer_release,
+  input  logic         parse_record,
+  input  logic [2:0]   header_count,
+
+  output logic [3:0]   discard,
+  output logic         packet_taken
+);
+
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // port register and skid register
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic [15:0]  port_keep;
+  logic         port_last;
+  logic [12:0]  port_user;
+  logic [3:0]   port_index;
+
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic [15:0]  skid_keep;
+  logic         skid_last;
+  logic [12:0]  skid_user;
+  logic [3:0]   skid_index;
+
+  logic [3:0]            next_index [4];
+  logic [COUNT_BITS-1:0] queued [4];
+  logic [7:0]            tag_count;
+  logic [7:0]            packet_tag [4];
+  logic [10:0]           packet_user [4];
+
+  logic       incoming;
+  logic [3:0] incoming_engine;
+  logic [3:0] incoming_index;
+
+  assign incoming = s_axis_tvalid && s_axis_tready;
+  assign incoming_index = next_index[s_axis_tuser[1:0]];
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      incoming_engine[e] = incoming && (s_axis_tuser[1:0] == 2'(e));
+    end
+  end
+
+  // admission of the port register
+  logic [1:0] port_engine;
+  logic       port_may_record;
+  logic       port_discard;
+  logic       header_room;
+  logic       admit;
+  logic       drop;
+  logic       port_free;
+  logic       beat_may_record;
+
+  assign port_engine = port_user[1:0];
+  assign port_may_record = !port_index[3];
+  assign port_discard = discard[port_engine];
+  assign beat_may_record = beat_valid && !beat_index[3];
+
+  // a beat that may finish its header needs a free place in the header queue behind it
+  assign header_room = (4'(header_count) + 4'(parse_record) + 4'(beat_may_record)) < 4'(HEADER_DEPTH);
+
+  assign admit = port_valid && !port_discard && (queued[port_engine] < COUNT_BITS'(QUEUE_DEPTH))
+                 && (!port_may_record || header_room);
+  assign drop = port_valid && port_discard;
+  assign port_free = !port_valid || admit || drop;
+
+  // skid and ready
+  logic skid_valid_next;
+  logic ready_next;
+
+  assign skid_valid_next = !port_free && (skid_valid || incoming);
+  assign ready_next = enable && !skid_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      s_axis_tready <= 1'b0;
+    end else begin
+      if (port_free) begin
+        port_valid <= skid_valid || incoming;
+        skid_valid <= 1'b0;
+      end else if (incoming) begin
+        skid_valid <= 1'b1;
+      end
+      s_axis_tready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      if (skid_valid) begin
+        port_data <= skid_data;
+        port_keep <= skid_keep;
+        port_last <= skid_last;
+        port_user <= skid_user;
+        port_index <= skid_index;
+      end else begin
+        port_data <= s_axis_tdata;
+        port_keep <= s_axis_tkeep;
+        port_last <= s_axis_tlast;
+        port_user <= s_axis_tuser;
+        port_index <= incoming_index;
+      end
+    end else if (incoming) begin
+      skid_data <= s_axis_tdata;
+      skid_keep <= s_axis_tkeep;
+      skid_last <= s_axis_tlast;
+      skid_user <= s_axis_tuser;
+      skid_index <= incoming_index;
+    end
+  end
+
+  // beat index per engine, counted at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        next_index[e] <= 4'd0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (incoming_engine[e]) begin
+          if (s_axis_tlast) begin
+            next_index[e] <= 4'd0;
+          end else if (!next_index[e][3]) begin
+            next_index[e] <= next_index[e] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // discard after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard <= 4'b1111;
+    end else if (drop && port_last) begin
+      discard[port_engine] <= 1'b0;
+    end
+  end
+
+  // packet tag and flow of the open packet
+  logic       port_first;
+  logic [7:0] admit_tag;
+  logic [10:0] admit_user;
+
+  assign port_first = (port_index == 4'd0);
+  assign admit_tag = port_first ? tag_count : packet_tag[port_engine];
+  assign admit_user = port_first ? port_user[12:2] : packet_user[port_engine];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_count <= 8'd0;
+      packet_taken <= 1'b0;
+    end else begin
+      packet_taken <= admit && port_first;
+      if (admit && port_first) begin
+        tag_count <= tag_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit && port_first) begin
+      packet_tag[port_engine] <= tag_count;
+      packet_user[port_engine] <= port_user[12:2];
+    end
+  end
+
+  // byte count of a last beat
+  logic [4:0] keep_bytes;
+
+  always_comb begin
+    keep_bytes = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (port_keep[i]) begin
+        keep_bytes = 5'(i + 1);
+      end
+    end
+  end
+
+  // beat to the parser
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      beat_engine <= port_engine;
+      beat_data <= port_data;
+      beat_index <= port_index;
+      beat_last <= port_last;
+      beat_bytes <= port_last ? keep_bytes : 5'd16;
+      beat_flow <= admit_user[7:0];
+      beat_zone <= admit_user[9:8];
+      beat_flow_start <= admit_user[10];
+      beat_tag <= admit_tag;
+    end
+  end
+
+  // beats held downstream per engine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < 4; e++) begin
+        queued[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        queued[e] <= queued[e] + COUNT_BITS'(admit && (port_engine == 2'(e)))
+                     - COUNT_BITS'(parse_release[e]) - COUNT_BITS'(steer_release[e]);
+      end
+    end
+  end
+
+  // engine ready
+  // every count here is taken before the releases of this edge and without the beat arriving at it, so
+  // the flag errs on the safe side by a cycle; only the engine of that beat is read from the port
+  logic [3:0] header_used;
+  logic       header_ok;
+  logic [3:0] engine_ready_next;
+
+  assign header_used = 4'(header_count) + 4'(parse_record) + 4'(beat_may_record)
+                       + 4'(port_valid && port_may_record) + 4'(skid_valid && !skid_index[3])
+                       + 4'(s_axis_tready);
+  assign header_ok = header_used < 4'(HEADER_DEPTH);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [3:0] held;
+      logic       room_with;
+      logic       room_without;
+      logic       may_with;
+      logic       may_without;
+
+      held = 4'(queued[e]) + 4'(port_valid && (port_engine == 2'(e)))
+             + 4'(skid_valid && (skid_user[1:0] == 2'(e)));
+      room_without = held < 4'(QUEUE_DEPTH);
+      room_with = (held + 4'd1) < 4'(QUEUE_DEPTH);
+      may_without = (next_index[e] < 4'd8);
+      may_with = s_axis_tlast || (next_index[e] < 4'd7);
+
+      if (incoming_engine[e]) begin
+        engine_ready_next[e] = ready_next && room_with && (!may_with || header_ok);
+      end else begin
+        engine_ready_next[e] = ready_next && room_without && (!may_without || header_ok);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_engine_ready <= 4'b0000;
+    end else begin
+      s_axis_engine_ready <= engine_ready_next;
+    end
+  end
+
+endmodule
