@@ -490,7 +490,7 @@ Engine tables: offset ``{table[3:0], row[7:0], word[1:0], 2'b00}`` within the en
      - 1
      - a write clears the row-valid vector (context clear); a read returns bit 0 ``tag_error`` (sticky until core reset)
 
-Tables 13 to 15 read zero and ignore writes. Staged words are kept per engine, so a broadcast row must not be interleaved with a row written to one engine.
+Other addresses of table 12, and tables 13 to 15, read zero and ignore writes. Staged words are kept per engine, so a broadcast row must not be interleaved with a row written to one engine.
 
 AXI4-Lite transactions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -519,6 +519,8 @@ Where requests meet
      - each packet is combined only with the vector that carries its tag; a vector with another tag is read as no hits, and sets ``tag_error``
    * - several groups accepting on one byte, one accepting state repeated
      - accepts are taken in ascending group order; a repeated accept of the same packet is dropped; the byte rate holds while the accepts of a packet need fewer rule-table reads than it has payload bytes
+   * - packet boundaries at the full byte rate
+     - an engine scans a byte in every cycle across packet boundaries when the packet's first word reaches the engine at least 6 cycles before its first byte is due; a packet without payload takes one cycle of the byte stream; in flows A, B, A with B shorter than 3 bytes, A's second packet waits up to 3 cycles for A's first packet's final states
    * - a packet without payload, with or without ``flow_start``
      - the packet reaches its engine, has its header decision, and saves its flow's context unchanged, or as the start state when ``flow_start`` is set
    * - a flow whose row was not saved since a core reset or a context clear
