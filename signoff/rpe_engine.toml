@@ -1,0 +1,50 @@
+include = "signoff/rpe_engine.limits.toml"
+design = "designs/rpe_engine.json"
+
+[files]
+synth = "build/rpe_engine/synth/rpe_engine.v"
+def = "build/rpe_engine/final/rpe_engine.def"
+gds = "build/rpe_engine/final/rpe_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpe_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpe_engine.shift.sdc"]
+
+# partition ports: 0.70 ns of the period outside, the rest inside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
