@@ -3,7 +3,7 @@ Floorplan
 
 The block is a die of about 2:1 with the four scan-engine partitions placed 2x2 about a horizontal spine. The northern partitions are upright (R0) and the southern ones mirrored (MX), so the pins of every partition face the spine. A vertical centre channel joins the spine to the north edge for ingress and to the south edge for alerts, AXI4-Lite, clocks, resets and scan. The spine holds the pass-through stages at its ends, a pair of header tables on each side and the parser, steering, configuration and alert merge about the centre.
 
-All sizes below are multiples of the ASAP7 placement site (0.054 um by 0.270 um). The figures come from the floorplan stage run on the first synthesized netlists (18,085 cells in the partition, 30,672 in the top) unless a table says otherwise.
+Outlines, channels and the spine are whole multiples of the ASAP7 placement site (0.054 um by 0.270 um). The figures come from the floorplan stage run on the synthesized netlists of 18,108 cells (partition) and 24,997 cells (top) unless a table says otherwise.
 
 Scan-engine partition
 ---------------------
@@ -27,12 +27,12 @@ The eight transition banks, the accept table and the byte-class map form a row a
    * - row, and partition width (3,775 sites)
      - 203.85
 
-A logic channel holds the two groups' transition loops and about 113 nets between the two pin edges. The loops need 7 um of rows. Each pin edge keeps a halo of 1.08 um (four rows) free of cells, so the channel is 7 + 2 x 1.08, rounded up to 9.00 um.
+A logic channel holds the two groups' transition loops and about 113 nets between the two pin edges. The loops need 7 um of rows. Each pin edge keeps a halo of 1.08 um (20 sites) free of cells, so the channel is 7 + 2 x 1.08, rounded up to 9.00 um.
 
 Band
 ~~~~
 
-The flow context and the rule table (``fakeram_256x128``) are turned a quarter (R270, 84.00 x 16.72 um) and placed in the south-west and south-east corners, with their pin edges facing north into the band. The band between them and the macro row holds the feed FIFO, the class stage, the accept queue, the combiner and the configuration. The partition's pins lie in the 33.7 um of the south edge between the two turned macros, next to the logic they serve. A turned macro's M4 supply pins run north to south, parallel to the M5 straps, and are joined from the M6 straps through stacked vias. The floorplan stage showed 327 such via stacks on each net of each turned macro, so the fallback of a row of all twelve macros is not needed.
+The flow context and the rule table (``fakeram_256x128``) are turned a quarter (R270, 84.00 x 16.72 um) and placed in the south-west and south-east corners, with their pin edges facing north into the band. The band between them and the macro row holds the feed FIFO, the class stage, the accept queue, the combiner and the configuration. The partition's pins lie in the 33.7 um of the south edge between the two turned macros, next to the logic they serve. A turned macro's M4 supply pins run north to south, parallel to the M5 straps, and are joined from the M6 straps through stacked vias. The grid stage built 327 such via stacks on VDD and 330 on VSS for each turned macro, so the fallback of a row of all twelve macros is not needed.
 
 Outline
 ~~~~~~~
@@ -53,11 +53,11 @@ The partition's height follows from the standard-cell area of the scan-inserted 
    * - blocked in all
      - 10,325
    * - standard cells after the scan swap
-     - 3,028
+     - 3,064
    * - rows at 53%
-     - 5,714
+     - 5,781
 
-The height is (10,325 + 5,714) / 203.85 = 78.7 um, which is 292 rows or 78.84 um. The floorplan check measured 53.4% on the rows that the tap insertion left. The floorplan script repeats this computation on every netlist, so the outline follows synthesis until the die is frozen.
+The height is (10,325 + 5,781) / 203.85 = 79.0 um, which is 293 rows or 79.11 um. The floorplan check measured 53.2% on the rows that the tap insertion left. The floorplan script repeats this computation on every netlist, so the outline follows synthesis until the die is frozen.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -67,7 +67,7 @@ The partition has 229 signal pins, all on M5 on its south edge. The 33.7 um betw
 Power grid
 ~~~~~~~~~~
 
-The rails are on M1 and M2 along the rows. M5 straps (0.12 um) and M6 straps (0.288 um) of each net stand 5.4 um apart and cover the partition, and the M6 straps are the partition's supply pins. The upright and mirrored macros are joined from the M5 straps to their M4 pins, the turned ones from the M6 straps. Taps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um along each row and at the row ends, inside the 30 um rule.
+The rails are on M1 and M2 along the rows. M5 straps (0.12 um) and M6 straps (0.288 um) of each net stand 5.4 um apart and cover the partition, and the M6 straps are the partition's supply pins. The upright and mirrored macros are joined from the M5 straps to their M4 pins, the turned ones from the M6 straps. Taps (``TAPCELL_ASAP7_75t_R``) are inserted at a distance of 25 um and at every row end. The early sign-off run on the globally placed partition judged the tap rule of 30 um and passed it.
 
 Top
 ---
@@ -75,9 +75,37 @@ Top
 Spine and centre channel
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The header tables (``fakeram7_64x256``) are turned a quarter (46.8 um wide, 33.25 um tall) and sit in the middle of the spine's height. This leaves a strip of 11.45 um above and below each table free of macro blockage on M2, M4 and M6, 22.9 um in all, and M6 also crosses the tables. The spine is therefore 33.25 + 2 x 11.45 = 56.16 um tall (208 rows). In the column of a table the free horizontal tracks are about 1,070 on M2 and M4 and 810 on M6 after the straps, so the 544 pass-through wires take under 30% of them.
+The header tables (``fakeram7_64x256``) are turned a quarter (46.8 um wide, 33.25 um tall) and sit in the middle of the spine's height. This leaves a strip of 11.45 um above and below each table free of macro blockage on M2, M4 and M6, 22.9 um in all, and M6 also crosses the tables. The spine is therefore 33.25 + 2 x 11.45 = 56.16 um tall (208 rows). In the column of a table the free horizontal tracks are about 985 on M2 and M4 in the two strips and 770 on M6 after its straps, so the 544 pass-through wires take about 31% of them, against the limit of 70%.
 
-Each pair of tables sits 15 um in from its end of the spine, beside the pass-through stage of that end, with the pin edges facing south where the rule checks are placed. A turned table has its read data at one end of its pin edge. The western pair is mirrored (MXR90) and the eastern pair upright (R90), so that the read data of both pairs lies at their outer ends, away from the columns where the partitions' pins enter the spine (x = 85 to 119 um in the west, 309 to 343 um in the east).
+Each pair of tables sits 15 um in from its end of the spine, beside the pass-through stage of that end, with the pin edges facing south where the rule checks are placed. A turned table has its read data at one end of its pin edge. The western pair is mirrored (MXR90) and the eastern pair upright (R90), so that the read data of both pairs lies at their outer ends, away from the columns where the partitions' pins enter the spine (x = 85 to 119 um in the west, 309 to 343 um in the east). The 544 first-stage flops are held in a region of 15 um at the west end of the spine and the 544 second-stage flops in one at the east end, next to their pins. The timing-driven placer otherwise pulls both stages toward the middle to share the crossing, and the port paths then miss their 450 ps.
+
+The trial global routes below were run on the placed top of one netlist (30,672 cells), each from the floorplan stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Western tables
+     - Pass-through regions
+     - Overflowing gcell edges
+     - Where
+     - Worst setup slack after detailed placement (ps)
+   * - R90
+     - none
+     - 508
+     - x = 90 to 110 um, the whole spine
+     - -96
+   * - MXR90
+     - none
+     - 0
+     -
+     - -331
+   * - MXR90
+     - 15 um at each end
+     - 47
+     - x = 410 um, east end
+     - -85
+
+With both tables of the western pair upright, their read data and rule checks landed in the column where the western partitions' 458 pins enter the spine. Mirroring the pair cleared that column, but the rule checks then crowded the first pass-through stage away from its pins (-152 ps on ``pt_in``) and lengthened the configuration read of the tables (-331 ps). The regions bring the pass-through back to its ends. The remaining overflow lies at the east end, where the second stage, its 544 output inverters and the read data of the eastern pair meet. On the netlist of 24,997 cells the same floorplan leaves 39 overflowing gcell edges, all at that end. The worst path of the last row is the configuration read-back across the spine, which is a matter for the RTL.
 
 The centre channel holds the port registers. It is as wide as the south edge's pins need on M5 and M7 at two-track spacing.
 
@@ -110,7 +138,7 @@ A channel of 20.088 um (372 sites) keeps 1 um free of pins at each side and give
 Die
 ~~~
 
-The die is 2 x 203.85 + 20.088 = 427.79 um wide and 2 x 78.84 + 56.16 = 213.84 um tall, an aspect of 2.00. The partitions abut the die's edges and the spine, so there is no plain channel at the top.
+The die is 2 x 203.85 + 20.088 = 427.79 um wide and 2 x 79.11 + 56.16 = 214.38 um tall, an aspect of 2.00. The partitions abut the die's edges and the spine, so there is no plain channel at the top.
 
 Power grid
 ~~~~~~~~~~
