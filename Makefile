@@ -8,9 +8,11 @@ STAMPS := $(BUILD)/stamps
 
 all: test-cells synth layout eq early check-floorplan pictures
 
-ci: test-cells synth eq early check-floorplan
-	signoff run signoff/rpe_engine.toml --only lock,design,bench
-	signoff run signoff/rpe_top.toml --only lock,design,bench
+# continuous integration: the partition through global placement with its equivalence
+# proof, each level's constraints before routing, the floorplan targets and the bench
+ci: test-cells synth eq early check-floorplan-engine
+	signoff run signoff/rpe_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rpe_engine
+	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rpe_top
 
 # kit views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -400,7 +400,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``STATUS``
      - RO
      - 
-     - bits 3:0 ``discard``: engine still discarding after a core reset
+     - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: engine holds no packet, every word fed to it has been scanned and every packet's header vector released after its combine and context save
    * - ``0x020``
      - ``SNAPSHOT``
      - WO
@@ -526,7 +526,7 @@ Where requests meet
    * - a flow whose row was not saved since a core reset or a context clear
      - the packet starts from state 0 with an empty bitmap
    * - a context clear while packets are in the engine
-     - rows of packets already started are saved at their end and are valid again; the clear is meant to follow a DFA load on an idle engine
+     - rows of packets already started are saved at their end and are valid again; the clear is meant to follow a DFA load while ``STATUS.idle`` is set for every engine
    * - a core reset in mid-packet
      - each engine discards its beats through its next ``tlast``
    * - an AXI4-Lite access in the first cycle after a reset ends
