@@ -77,9 +77,9 @@ Spine and centre channel
 
 The header tables (``fakeram7_64x256``) are turned a quarter (46.8 um wide, 33.25 um tall) and sit in the middle of the spine's height. This leaves a strip of 11.45 um above and below each table free of macro blockage on M2, M4 and M6, 22.9 um in all, and M6 also crosses the tables. The spine is therefore 33.25 + 2 x 11.45 = 56.16 um tall (208 rows). In the column of a table the free horizontal tracks are about 985 on M2 and M4 in the two strips and 770 on M6 after its straps, so the 544 pass-through wires take about 31% of them, against the limit of 70%.
 
-Each pair of tables sits 15 um in from its end of the spine, beside the pass-through stage of that end, with the pin edges facing south where the rule checks are placed. A turned table has its read data at one end of its pin edge. The western pair is mirrored (MXR90) and the eastern pair upright (R90), so that the read data of both pairs lies at their outer ends, away from the columns where the partitions' pins enter the spine (x = 85 to 119 um in the west, 309 to 343 um in the east). The 544 first-stage flops are held in a region of 15 um at the west end of the spine and the 544 second-stage flops in one at the east end, next to their pins. The timing-driven placer otherwise pulls both stages toward the middle to share the crossing, and the port paths then miss their 450 ps.
+Each pair of tables sits 15 um in from its end of the spine, beside the pass-through stage of that end, with the pin edges facing south where the rule checks are placed. A turned table has its read data at one end of its pin edge. The western pair is mirrored (MXR90) and the eastern pair upright (R90), so that the read data of both pairs lies at their outer ends, away from the columns where the partitions' pins enter the spine (x = 85 to 119 um in the west, 309 to 343 um in the east). Each pass-through stage is held in a region 15 um wide at its end of the spine, next to its pins. The western region holds the 544 first-stage flops with everything between ``pt_in`` and them, and the eastern region the 544 second-stage flops with their output inverters and the port buffers on ``pt_out``. The timing-driven placer otherwise pulls both stages toward the middle to share the crossing, and the port paths then miss their 450 ps. Detailed placement adds to the regions any buffer that repair has put on the port nets since the floorplan.
 
-The trial global routes below were run on the placed top of one netlist (30,672 cells), each from the floorplan stage on.
+The trial global routes below were run on the placed top, each from the floorplan stage on, the first three on a netlist of 30,672 cells and the last on the netlist of 25,734 cells with the pipelined read-back.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +104,18 @@ The trial global routes below were run on the placed top of one netlist (30,672 
      - 47
      - x = 410 um, east end
      - -85
+   * - MXR90
+     - 15 um at each end, with the port cones
+     - 0
+     -
+     - +175 (+61 on the trial route)
 
-With both tables of the western pair upright, their read data and rule checks landed in the column where the western partitions' 458 pins enter the spine. Mirroring the pair cleared that column, but the rule checks then crowded the first pass-through stage away from its pins (-152 ps on ``pt_in``) and lengthened the configuration read of the tables (-331 ps). The regions bring the pass-through back to its ends. The remaining overflow lies at the east end, where the second stage, its 544 output inverters and the read data of the eastern pair meet. On the netlist of 24,997 cells the same floorplan leaves 39 overflowing gcell edges, all at that end. The worst path of the last row is the configuration read-back across the spine, which is a matter for the RTL.
+With both tables of the western pair upright, their read data and rule checks landed in the column where the western partitions' 458 pins enter the spine. Mirroring the pair cleared that column, but the rule checks then crowded the first pass-through stage away from its pins (-152 ps on ``pt_in``) and lengthened the configuration read of the tables (-331 ps). The regions bring the pass-through back to its ends. With only the flops in the eastern region, the placer kept the output inverters and port buffers out of it and placed them just west of it, so every bit crossed the region's edge three times, in the last gcell column over the eastern header table, where only M6 runs horizontally. That column overflowed (39 edges on the netlist of 24,997 cells, 40 on that of 25,734 cells). With the port cones inside the regions, the trial route of the last row, on the netlist of 25,734 cells, has no overflow.
+
+Pass-through crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossing from the first stage to the second is about 413 um long and has one 1.0 ns ``pt_clk`` cycle. Its nets, from the first stage's outputs through every repeater to the second stage's inputs, are given the layer range M6 to M7 before global placement, detailed placement and every trial route, so that the placer, the repairs and the placement estimate price them on those layers. M6 has about 770 free tracks across the spine in a column of a header table, of which the 544 bits take 71%. The router treats the range as a preference and takes part of the crossing onto M2 and M4 in the north strip, so the placement stage ends with a trial global route, a setup repair on the parasitics of that route, legalization and a fresh route on which the stage reports. The crossing is judged on the trial route, which the placement estimate overstates by about 185 ps.
 
 The centre channel holds the port registers. It is as wide as the south edge's pins need on M5 and M7 at two-track spacing.
 
@@ -176,6 +186,6 @@ No chain holds a synchronizer's flop, since those stay plain.
 Stages and checks
 -----------------
 
-Each level is built in four stages, floorplan, power grid, global placement and detailed placement, and each stage saves a database and a DEF under ``build/rpe_engine`` or ``build/rpe_top``. A stage reads the previous stage's database, so a run restarts from the stage whose inputs changed. Global placement is timing driven and stops before placing when a constraint matches nothing, an endpoint is unconstrained, a macro is placed illegally or a supply pin is not on its net. The top excuses ``scan_out[15:0]``, which the partitions drive low until their chains are stitched, and the reset pins, which are bounded by ``set_max_delay``.
+Each level is built in four stages, floorplan, power grid, global placement and detailed placement, and each stage saves a database and a DEF under ``build/rpe_engine`` or ``build/rpe_top``. The top's detailed placement ends with the repair on a trial global route described above and reports timing on both the placement estimate and that route. A further trial route of the saved top, kept as no stage, reports its overflow, the layers that the crossing nets took and the timing on its routes, and draws the congestion map of the spine. A stage reads the previous stage's database, so a run restarts from the stage whose inputs changed. Global placement is timing driven and stops before placing when a constraint matches nothing, an endpoint is unconstrained, a macro is placed illegally or a supply pin is not on its net. The top excuses ``scan_out[15:0]``, which the partitions drive low until their chains are stitched, and the reset pins, which are bounded by ``set_max_delay``.
 
 The floorplan check holds the floorplan and the placed design to the targets above and prints each figure: utilization at the start, macro legality and halos, channel widths, macro orientation by role, pin edges and layers, the routing layers of the flow, the share of scan flops and the chain plan. It fails on any miss, and its own test runs it on a copy of the placed partition with one transition bank turned the wrong way, which it must refuse.

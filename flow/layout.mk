@@ -23,7 +23,8 @@ engine_environment = LAYOUT_DESIGN=rpe_engine LAYOUT_OUT=$(ENGINE_LAYOUT) LAYOUT
 	LAYOUT_SDC=constraints/rpe_engine.func.sdc LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.60
 top_environment = LAYOUT_DESIGN=rpe_top LAYOUT_OUT=$(TOP_LAYOUT) LAYOUT_NETLIST=$(TOP_NETLIST) \
 	LAYOUT_SDC=constraints/rpe_top.func.sdc LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.50 \
-	ENGINE_ABSTRACT=$(dir $(ENGINE_ABSTRACT))
+	ENGINE_ABSTRACT=$(dir $(ENGINE_ABSTRACT)) LAYOUT_NET_LAYERS="$(NET_LAYERS)"
+TOP_LAYOUT_SCRIPTS := flow/top/passthrough.tcl
 
 # one stage: stamp of its inputs, then the script on the previous stage's database
 # $(1) level, $(2) stage, $(3) previous stage's database or netlist, $(4) further inputs
@@ -49,10 +50,10 @@ $(ENGINE_ABSTRACT): $(STAMPS)/engine_abstract.sha
 	mkdir -p $(@D)
 	$(engine_environment) $(PNR) flow/engine/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -40 $(@D)/abstract.log; exit 1; }
 
-$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),constraints/rpe_top.func.sdc $(CELLS_DONT_USE) flow/common/scan_swap.tcl $(ENGINE_ABSTRACT)))
+$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),constraints/rpe_top.func.sdc $(CELLS_DONT_USE) flow/common/scan_swap.tcl $(ENGINE_ABSTRACT) $(TOP_LAYOUT_SCRIPTS)))
 $(eval $(call layout_stage,top,pdn,$(TOP_LAYOUT)/floorplan/rpe_top.odb))
-$(eval $(call layout_stage,top,place_global,$(TOP_LAYOUT)/pdn/rpe_top.odb,constraints/rpe_top.func.sdc))
-$(eval $(call layout_stage,top,place_detail,$(TOP_LAYOUT)/place_global/rpe_top.odb,constraints/rpe_top.func.sdc flow/common/scan_plan.tcl))
+$(eval $(call layout_stage,top,place_global,$(TOP_LAYOUT)/pdn/rpe_top.odb,constraints/rpe_top.func.sdc $(TOP_LAYOUT_SCRIPTS)))
+$(eval $(call layout_stage,top,place_detail,$(TOP_LAYOUT)/place_global/rpe_top.odb,constraints/rpe_top.func.sdc flow/common/scan_plan.tcl $(TOP_LAYOUT_SCRIPTS)))
 
 $(ENGINE_LAYOUT)/place_global/rpe_engine.v $(ENGINE_LAYOUT)/place_global/rpe_engine.def: $(ENGINE_LAYOUT)/place_global/rpe_engine.odb
 
@@ -79,7 +80,7 @@ $(TOP_LAYOUT)/place_detail/rpe_top.png: $(TOP_LAYOUT)/place_detail/rpe_top.odb f
 
 # trial global route of the top, with a congestion picture over the spine
 congestion-top: $(TOP_LAYOUT)/congestion/spine.png
-$(TOP_LAYOUT)/congestion/overflow.rpt: $(TOP_LAYOUT)/place_detail/rpe_top.odb flow/top/congestion.tcl
+$(TOP_LAYOUT)/congestion/overflow.rpt: $(TOP_LAYOUT)/place_detail/rpe_top.odb flow/top/congestion.tcl $(TOP_LAYOUT_SCRIPTS)
 	mkdir -p $(@D)
 	$(top_environment) $(PNR) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -40 $(@D)/congestion.log; exit 1; }
 $(TOP_LAYOUT)/congestion/spine.png: $(TOP_LAYOUT)/congestion/overflow.rpt flow/common/picture.tcl

@@ -135,3 +135,14 @@ proc report_placed_timing {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/timing.rpt
   report_design_area
 }
+
+# the same on a trial global route's layers and lengths
+proc report_routed_estimate {stage} {
+  set report $::env(LAYOUT_OUT)/$stage/timing_global_route.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -max > $report
+  report_tns >> $report
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $report
+}

@@ -65,21 +65,17 @@ foreach name [concat $engines $header_tables] {
 # pass-through stages held at their ends of the spine
 # the timing-driven placer would pull both stages toward the middle to share the
 # crossing, which leaves the port paths short of their 450 ps budget.
-set first_stage [get_fanout -from [get_ports pt_in*] -endpoints_only -only_cells]
-set second_stage [get_fanin -to [get_ports pt_out*] -startpoints_only -only_cells]
+source flow/top/passthrough.tcl
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {int($engine_height * $dbu)}]
 set spine_top [expr {int(($engine_height + $spine_height) * $dbu)}]
 set stage_width [expr {int($passthrough_width * $dbu)}]
 set die_width [expr {int(round($width * $dbu))}]
-foreach {name cells left} [list passthrough_west $first_stage 0 passthrough_east $second_stage [expr {$die_width - $stage_width}]] {
+foreach {name left} [list passthrough_west 0 passthrough_east [expr {$die_width - $stage_width}]] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $left $spine_bottom [expr {$left + $stage_width}] $spine_top
-  foreach cell $cells {
-    $region addInst [$block findInst [get_full_name $cell]]
-  }
-  puts "floorplan: [llength $cells] pass-through flops in $name"
 }
+hold_passthrough_stages
 
 set halo 1.08
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \

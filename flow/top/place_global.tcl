@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
+source flow/top/passthrough.tcl
 load_stage pdn
 read_constraints
 
@@ -8,6 +9,7 @@ read_constraints
 # by set_max_delay instead of an input delay.
 check_before_placement [list {^scan_out\[([0-9]|1[0-5])\]$} {^rst_n$} {^lite_rst_n$}]
 
+route_crossing_high
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 global_connect
