@@ -1,2 +1,5 @@
 # pictures come from OpenROAD's viewer, since the place-and-route tool draws none
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# the router's own command for a net's layer range, followed by the range and the nets
+NET_LAYERS := set_net_routing -layers
