@@ -74,3 +74,23 @@ The last column names the test or run that checks each fix. None of them had bee
      - minor
      - The centre channel is as wide as its pins need on M5 and M7, about 20 um, and holds the port registers.
      - floorplan check in CI (pin placement)
+
+Findings after the review
+-------------------------
+
+One fault was found by working cases while the specification was written, after the review. Its fix changes the header matcher, and it has not been through a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - Engine 0 is slowed by dense accepts and holds all three of its vector credits while a short packet for it has been parsed. The matcher served packets in parse order and waited at that packet for engine 0's credit, so the decisions of engines 1 to 3 stopped too, against finding 1's aim that no engine blocks another.
+     - serious
+     - The matcher holds one waiting packet per engine and starts the oldest one whose engine has a credit, and ingress counts header room per engine.
+     - bench test=backpressure

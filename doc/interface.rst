@@ -293,7 +293,7 @@ A packet that is not IPv4 hits no rule. Prefix comparator i hits an address when
 Header decision
 ~~~~~~~~~~~~~~~
 
-The header matcher takes packets in the order their headers are parsed, and reads 16 rules a cycle, so it gives one 256-bit hit vector every 16 cycles. For every rule that hits with ``header_only`` set, the matcher sends a header-only alert. The hit vector goes to the packet's engine, which combines it with the packet's content hits.
+The header matcher holds one waiting packet per engine and takes the oldest one whose engine has a vector credit, so the packets of one engine keep their order and an engine that holds all three of its credits does not hold back the others. It reads 16 rules a cycle, so it gives one 256-bit hit vector every 16 cycles. For every rule that hits with ``header_only`` set, the matcher sends a header-only alert. The hit vector goes to the packet's engine, which combines it with the packet's content hits.
 
 Content rules
 -------------
@@ -352,7 +352,7 @@ Alerts leave on ``m_axis`` one per beat. Each is 64 bits:
    * - 63:48
      - payload byte offset of the firing byte; zero for a header-only alert
 
-Alerts of one engine leave in the order they fire. Header-only alerts leave in ascending rule order within a packet and in packet order. The order between engines, and between an engine and the header matcher, is free.
+Alerts of one engine leave in the order they fire. Header-only alerts leave in ascending rule order within a packet and in packet order within each engine. The order between engines, and between an engine and the header matcher, is free.
 
 Registers
 ---------
@@ -400,7 +400,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``STATUS``
      - RO
      - 
-     - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: engine holds no packet, every word fed to it has been scanned and every packet's header vector released after its combine and context save
+     - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: nothing of engine e is in the block, that is no beat or header of it waits in ingress, the parser, steering or the header matcher, every header vector has been released after its packet's combine and context save, and no alert of it waits in the alert merge
    * - ``0x020``
      - ``SNAPSHOT``
      - WO

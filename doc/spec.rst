@@ -74,9 +74,9 @@ Units of the top
      - ``rpe_passthrough``
      - two pipeline stages on ``pt_clk``
 
-A packet passes ingress, the parser and steering in order. The parser keeps one state per engine because beats of different engines interleave. It hands the header fields to the matcher in parse order and the payload to steering, which cuts it into words of 0 to 4 bytes for the engine. A packet without payload still sends one empty word (count 0, with start and end of packet set). Each packet thus reaches its engine and takes its header decision there.
+A packet passes ingress, the parser and steering in order. The parser keeps one state per engine because beats of different engines interleave. It hands the header fields to the matcher and the payload to steering, which cuts it into words of 0 to 4 bytes for the engine. A packet without payload still sends one empty word (count 0, with start and end of packet set). Each packet thus reaches its engine and takes its header decision there.
 
-The matcher compares both addresses with the 8 prefix comparators and both ports with the 8 range comparators once per packet. It then reads the rule table of the zone at ``{zone[1:0], slice[3:0]}`` for 16 cycles. Each of the four header macros gives four 64-bit rule entries per read, and each entry is checked against the comparator results, the protocol and the flags. The 16 results of a cycle form one slice of the hit vector, which is sent to the engine of the packet with the packet tag. The matcher sends a vector only when the engine has a vector credit. Because it serves packets in parse order for all engines, the decisions of the other engines also wait while it waits for one engine's credit. A rule with ``header_only`` set raises an alert from the matcher itself, because it has no content to wait for.
+The matcher compares both addresses with the 8 prefix comparators and both ports with the 8 range comparators once per packet. It then reads the rule table of the zone at ``{zone[1:0], slice[3:0]}`` for 16 cycles. Each of the four header macros gives four 64-bit rule entries per read, and each entry is checked against the comparator results, the protocol and the flags. The 16 results of a cycle form one slice of the hit vector, which is sent to the engine of the packet with the packet tag. The matcher holds one waiting packet per engine and starts the oldest one whose engine has a vector credit, in the cycle its previous packet reads its last slice, so decisions follow one another with no gap. An engine that holds all three of its credits therefore holds back only its own packets. A rule with ``header_only`` set raises an alert from the matcher itself, because it has no content to wait for.
 
 Alerts from the engines and the matcher meet in the alert merge, which serves them round-robin and adds the engine number to the flow field. Table and register accesses arrive on ``lite_clk`` and are carried out by the configuration unit on ``clk``. The configuration bus reaches the engines as a broadcast, with one outstanding request per engine.
 

@@ -17,7 +17,8 @@ module rpe_alert_merge #(
   output logic [63:0] m_axis_tdata,
   input  logic        m_axis_tready,
 
-  output logic        alert_sent
+  output logic        alert_sent,
+  output logic [3:0]  busy
 );
 
   localparam int POINTER_BITS = $clog2(CREDITS);
@@ -163,6 +164,14 @@ module rpe_alert_merge #(
       m_axis_tdata <= skid_valid ? skid_data : picked;
     end else if (pick) begin
       skid_data <= picked;
+    end
+  end
+
+  // alerts of each engine not yet sent, the output and skid registers named by their engine field
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      busy[e] = queue_valid[e] || (m_axis_tvalid && !m_axis_tdata[8] && (m_axis_tdata[17:16] == 2'(e)))
+                || (skid_valid && !skid_data[8] && (skid_data[17:16] == 2'(e)));
     end
   end
 

@@ -14,6 +14,7 @@ module rpe_config #(
 
   output logic         enable,
   input  logic [3:0]   discard,
+  input  logic [3:0]   idle,
   input  logic [3:0]   byte_scanned,
   input  logic         decision,
   input  logic         packet_taken,
@@ -49,6 +50,7 @@ module rpe_config #(
     TABLE_ACCESS,
     TABLE_READ,
     ENGINE_WAIT,
+    COLLECT,
     DONE
   } state_t;
 
@@ -107,7 +109,14 @@ module rpe_config #(
   logic [31:0] snap_alerts;
   logic [2:0]  byte_sum;
 
-  assign byte_sum = 3'(byte_scanned[0]) + 3'(byte_scanned[1]) + 3'(byte_scanned[2]) + 3'(byte_scanned[3]);
+  // the four engines' bytes are summed a cycle ahead, to keep the sum out of the counter's carry path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_sum <= 3'd0;
+    end else begin
+      byte_sum <= 3'(byte_scanned[0]) + 3'(byte_scanned[1]) + 3'(byte_scanned[2]) + 3'(byte_scanned[3]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +188,7 @@ module rpe_config #(
       14'h000: control_rdata = ID;
       14'h001: control_rdata = {24'd0, 4'd4, 4'(GROUPS)};
       14'h002: control_rdata = {31'd0, enable};
-      14'h003: control_rdata = {28'd0, discard};
+      14'h003: control_rdata = {24'd0, idle, discard};
       14'h009: control_rdata = snap_cycles;
       14'h00a: control_rdata = snap_bytes;
       14'h00b: control_rdata = snap_decisions;
@@ -198,6 +207,24 @@ module rpe_config #(
         control_rdata = {range_high[i], range_low[i]};
       end
     end
+  end
+
+  // each source's read word is registered beside it and is zero unless it answers the access, so the
+  // words meet in one OR with no select across the spine
+  logic [31:0] control_word;
+  logic [31:0] engine_word;
+  logic [31:0] engine_rdata;
+
+  always_comb begin
+    engine_rdata = 32'd0;
+    for (int e = 0; e < 4; e++) begin
+      engine_rdata = engine_rdata | (cfg_rdata[e] & {32{cfg_rvalid[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_word <= control_region ? control_rdata : 32'd0;
+    engine_word <= engine_rdata;
   end
 
   // header table rows, staged until the last word
@@ -259,10 +286,7 @@ module rpe_config #(
 
         EXECUTE: begin
           if (control_region) begin
-            if (!write) begin
-              core_rdata <= control_rdata;
-            end
-            state <= DONE;
+            state <= write ? DONE : COLLECT;
           end else if (table_region && (!write || (word == 3'd7))) begin
             table_valid <= 1'b1;
             state <= TABLE_ACCESS;
@@ -280,20 +304,19 @@ module rpe_config #(
         end
 
         TABLE_READ: begin
-          core_rdata <= table_rdata;
-          state <= DONE;
+          state <= COLLECT;
         end
 
         ENGINE_WAIT: begin
-          for (int e = 0; e < 4; e++) begin
-            if (engine_pending[e] && cfg_ready[e] && cfg_rvalid[e] && !write) begin
-              core_rdata <= cfg_rdata[e];
-            end
-          end
           engine_pending <= engine_pending & ~cfg_ready;
           if ((engine_pending & ~cfg_ready) == 4'b0000) begin
-            state <= DONE;
+            state <= write ? DONE : COLLECT;
           end
+        end
+
+        COLLECT: begin
+          core_rdata <= control_word | table_rdata | engine_word;
+          state <= DONE;
         end
 
         DONE: begin

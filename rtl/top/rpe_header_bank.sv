@@ -76,6 +76,7 @@ module rpe_header_bank (
 
   // configuration read, one word of the row
   logic [2:0] word;
+  logic       table_read;
 
   always_ff @(posedge clk) begin
     if (table_valid) begin
@@ -83,6 +84,18 @@ module rpe_header_bank (
     end
   end
 
-  assign table_rdata = row[32*word +: 32];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+    end else begin
+      table_read <= table_valid && !table_write;
+    end
+  end
+
+  // the word is registered at the macro and is zero in every other cycle, so the matcher can OR the
+  // four banks together
+  always_ff @(posedge clk) begin
+    table_rdata <= table_read ? row[32*word +: 32] : 32'd0;
+  end
 
 endmodule

@@ -1,7 +1,6 @@
 module rpe_header_match #(
-  parameter int HEADER_DEPTH = 4,
-  parameter int ALERT_DEPTH  = 4,
-  parameter int CREDITS      = 3
+  parameter int ALERT_DEPTH = 4,
+  parameter int CREDITS     = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,7 +19,7 @@ module rpe_header_match #(
   input  logic [15:0]  record_dport,
   input  logic         record_flags_valid,
   input  logic [7:0]   record_flags,
-  output logic [2:0]   header_count,
+  output logic [3:0]   header_waiting,
 
   input  logic [31:0]  prefix_value [8],
   input  logic [5:0]   prefix_length [8],
@@ -45,7 +44,8 @@ module rpe_header_match #(
   output logic [63:0]  alert_data,
   input  logic         alert_ready,
 
-  output logic         decision
+  output logic         decision,
+  output logic [3:0]   busy
 );
 
   // comparators on the parsed header
@@ -67,9 +67,8 @@ module rpe_header_match #(
     end
   end
 
-  // header queue
+  // one waiting packet per engine
   typedef struct packed {
-    logic [1:0] engine;
     logic [7:0] tag;
     logic [7:0] flow;
     logic [1:0] zone;
@@ -84,35 +83,75 @@ module rpe_header_match #(
     logic [7:0] dport_hit;
   } packet_t;
 
-  localparam int QUEUE_BITS = $clog2(HEADER_DEPTH);
-
-  packet_t               queue [HEADER_DEPTH];
-  logic [QUEUE_BITS-1:0] write_pointer;
-  logic [QUEUE_BITS-1:0] read_pointer;
-  logic                  queue_pop;
+  packet_t waiting [4];
 
   always_ff @(posedge clk) begin
     if (record_valid) begin
-      queue[write_pointer] <= '{engine: record_engine, tag: record_tag, flow: record_flow, zone: record_zone,
-                                ipv4: record_ipv4, proto: record_proto, ports: record_ports,
-                                flags_valid: record_flags_valid, flags: record_flags, src_hit: src_hit,
-                                dst_hit: dst_hit, sport_hit: sport_hit, dport_hit: dport_hit};
+      waiting[record_engine] <= '{tag: record_tag, flow: record_flow, zone: record_zone, ipv4: record_ipv4,
+                                  proto: record_proto, ports: record_ports, flags_valid: record_flags_valid,
+                                  flags: record_flags, src_hit: src_hit, dst_hit: dst_hit, sport_hit: sport_hit,
+                                  dport_hit: dport_hit};
     end
   end
 
+  // ingress sends no header of an engine whose packet still waits here
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      header_count <= 3'd0;
-    end else begin
-      if (record_valid) begin
-        write_pointer <= (write_pointer == QUEUE_BITS'(HEADER_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+    if (rst_n) begin
+      assert (!record_valid || !header_waiting[record_engine]);
+    end
+  end
+
+  // arrival order, one bit per pair of engines, set while the lower engine of the pair came first
+  localparam int PAIR [4][4] = '{'{0, 0, 1, 2}, '{0, 0, 3, 4}, '{1, 3, 0, 5}, '{2, 4, 5, 0}};
+
+  logic [5:0] lower_first;
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          if (record_engine == 2'(i)) begin
+            lower_first[PAIR[i][j]] <= 1'b0;
+          end
+          if (record_engine == 2'(j)) begin
+            lower_first[PAIR[i][j]] <= 1'b1;
+          end
+        end
       end
-      if (queue_pop) begin
-        read_pointer <= (read_pointer == QUEUE_BITS'(HEADER_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  // oldest waiting packet whose engine has a vector credit
+  logic [1:0] credit [4];
+  logic [3:0] eligible;
+  logic [3:0] pick;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      eligible[e] = header_waiting[e] && (credit[e] != 2'd0);
+    end
+    for (int i = 0; i < 4; i++) begin
+      pick[i] = eligible[i];
+      for (int j = 0; j < 4; j++) begin
+        if ((j < i) && eligible[j] && lower_first[PAIR[j][i]]) begin
+          pick[i] = 1'b0;
+        end
+        if ((j > i) && eligible[j] && !lower_first[PAIR[i][j]]) begin
+          pick[i] = 1'b0;
+        end
       end
-      header_count <= header_count + 3'(record_valid) - 3'(queue_pop);
+    end
+  end
+
+  packet_t    picked;
+  logic [1:0] picked_engine;
+
+  always_comb begin
+    picked = '0;
+    picked_engine = 2'd0;
+    for (int e = 0; e < 4; e++) begin
+      picked = picked | (waiting[e] & {$bits(packet_t){pick[e]}});
+      picked_engine = picked_engine | (2'(e) & {2{pick[e]}});
     end
   end
 
@@ -120,29 +159,39 @@ module rpe_header_match #(
   logic       current_valid;
   logic [3:0] current_slice;
   packet_t    current;
-  logic [1:0] credit [4];
+  logic [1:0] current_engine;
   logic       issue;
-  logic       credit_ok;
+  logic       load;
+  logic [3:0] taken;
   logic       alert_room;
   logic       check_valid;
   logic       result_valid;
   logic [2:0] alert_count;
 
-  assign credit_ok = (current_slice != 4'd0) || (credit[current.engine] != 2'd0);
   assign alert_room = (3'(alert_count) + 3'(check_valid) + 3'(result_valid)) < 3'(ALERT_DEPTH);
 
   // a table access takes every macro's port for its cycle
-  assign issue = current_valid && !table_valid && alert_room && credit_ok;
+  assign issue = current_valid && !table_valid && alert_room;
 
-  // the next packet is loaded as the last slice issues, so decisions follow without a gap
-  assign queue_pop = (header_count != 3'd0) && (!current_valid || (issue && (current_slice == 4'd15)));
+  // the next packet is loaded as the last slice issues, so decisions follow without a gap, and its
+  // vector credit is taken at once
+  assign load = (eligible != 4'b0000) && (!current_valid || (issue && (current_slice == 4'd15)));
+  assign taken = pick & {4{load}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_waiting <= 4'b0000;
+    end else begin
+      header_waiting <= (header_waiting & ~taken) | ({3'd0, record_valid} << record_engine);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_slice <= 4'd0;
     end else begin
-      if (queue_pop) begin
+      if (load) begin
         current_valid <= 1'b1;
         current_slice <= 4'd0;
       end else if (issue) begin
@@ -153,8 +202,9 @@ module rpe_header_match #(
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      current <= queue[read_pointer];
+    if (load) begin
+      current <= picked;
+      current_engine <= picked_engine;
     end
   end
 
@@ -166,14 +216,21 @@ module rpe_header_match #(
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
-        credit[e] <= credit[e] - 2'(issue && (current_slice == 4'd0) && (current.engine == 2'(e)))
-                     + 2'(hdr_ready[e]);
+        credit[e] <= credit[e] - 2'(taken[e]) + 2'(hdr_ready[e]);
       end
+    end
+  end
+
+  // an engine is busy here while its packet waits or one of its vectors is not yet freed
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      busy[e] = header_waiting[e] || (credit[e] != 2'(CREDITS));
     end
   end
 
   // check stage, aligned with the macro outputs
   packet_t    check;
+  logic [1:0] check_engine;
   logic [3:0] check_slice;
 
   always_ff @(posedge clk) begin
@@ -187,6 +244,7 @@ module rpe_header_match #(
   always_ff @(posedge clk) begin
     if (issue) begin
       check <= current;
+      check_engine <= current_engine;
       check_slice <= current_slice;
     end
   end
@@ -194,7 +252,6 @@ module rpe_header_match #(
   logic [15:0] hit;
   logic [15:0] header_only;
   logic [31:0] bank_rdata [4];
-  logic [1:0]  table_macro_q;
 
   for (genvar m = 0; m < 4; m++) begin : g_bank
     rpe_header_bank u_bank (
@@ -223,13 +280,8 @@ module rpe_header_match #(
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (table_valid) begin
-      table_macro_q <= table_macro;
-    end
-  end
-
-  assign table_rdata = bank_rdata[table_macro_q];
+  // only the bank that was read holds a word
+  assign table_rdata = bank_rdata[0] | bank_rdata[1] | bank_rdata[2] | bank_rdata[3];
 
   // result stage, aligned with the bank registers
   logic [1:0] result_engine;
@@ -248,7 +300,7 @@ module rpe_header_match #(
 
   always_ff @(posedge clk) begin
     if (check_valid) begin
-      result_engine <= check.engine;
+      result_engine <= check_engine;
       result_slice <= check_slice;
       result_tag <= check.tag;
       result_flow <= check.flow;
@@ -293,27 +345,28 @@ module rpe_header_match #(
   alert_t                alerts [ALERT_DEPTH];
   logic [ALERT_BITS-1:0] alert_write;
   logic [ALERT_BITS-1:0] alert_read;
+  logic [ALERT_BITS-1:0] alert_next;
   logic                  alert_push;
   logic                  alert_pop;
   logic                  alert_take;
-  alert_t                alert_head;
+  logic [15:0]           head_mask;
   logic [3:0]            alert_bit;
   logic [15:0]           alert_left;
 
   assign alert_push = result_valid && (header_only != 16'd0);
-  assign alert_head = alerts[alert_read];
+  assign alert_next = (alert_read == ALERT_BITS'(ALERT_DEPTH - 1)) ? '0 : alert_read + 1'b1;
   assign alert_take = (alert_count != 3'd0) && (!alert_valid || alert_ready);
 
   always_comb begin
     alert_bit = 4'd15;
     for (int k = 15; k >= 0; k--) begin
-      if (alert_head.mask[k]) begin
+      if (head_mask[k]) begin
         alert_bit = 4'(k);
       end
     end
   end
 
-  assign alert_left = alert_head.mask & ~(16'd1 << alert_bit);
+  assign alert_left = head_mask & ~(16'd1 << alert_bit);
   assign alert_pop = alert_take && (alert_left == 16'd0);
 
   always_ff @(posedge clk) begin
@@ -321,8 +374,19 @@ module rpe_header_match #(
       alerts[alert_write] <= '{mask: header_only, slice: result_slice, tag: result_tag,
                                flow: {result_flow, result_engine}, zone: result_zone};
     end
-    if (alert_take && !alert_pop) begin
-      alerts[alert_read].mask <= alert_left;
+  end
+
+  // the head's rules not yet sent are held in a register, so the alert loop starts from flops and not
+  // from the queue read, and a new head brings its mask from the queue or the arriving entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_mask <= 16'd0;
+    end else if ((alert_count != 3'd0) && !alert_pop) begin
+      if (alert_take) begin
+        head_mask <= alert_left;
+      end
+    end else begin
+      head_mask <= (alert_count > 3'd1) ? alerts[alert_next].mask : header_only;
     end
   end
 
@@ -337,7 +401,7 @@ module rpe_header_match #(
         alert_write <= (alert_write == ALERT_BITS'(ALERT_DEPTH - 1)) ? '0 : alert_write + 1'b1;
       end
       if (alert_pop) begin
-        alert_read <= (alert_read == ALERT_BITS'(ALERT_DEPTH - 1)) ? '0 : alert_read + 1'b1;
+        alert_read <= alert_next;
       end
       alert_count <= alert_count + 3'(alert_push) - 3'(alert_pop);
       if (alert_take) begin
@@ -350,8 +414,8 @@ module rpe_header_match #(
 
   always_ff @(posedge clk) begin
     if (alert_take) begin
-      alert_data <= {16'd0, 8'd0, alert_head.tag, 4'd0, alert_head.zone, alert_head.flow, 7'd0, 1'b1,
-                     alert_head.slice, alert_bit};
+      alert_data <= {16'd0, 8'd0, alerts[alert_read].tag, 4'd0, alerts[alert_read].zone, alerts[alert_read].flow,
+                     7'd0, 1'b1, alerts[alert_read].slice, alert_bit};
     end
   end
 

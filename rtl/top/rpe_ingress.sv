@@ -1,6 +1,5 @@
 module rpe_ingress #(
-  parameter int QUEUE_DEPTH  = 2,
-  parameter int HEADER_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,11 +26,12 @@ module rpe_ingress #(
 
   input  logic [3:0]   parse_release,
   input  logic [3:0]   steer_release,
-  input  logic         parse_record,
-  input  logic [2:0]   header_count,
+  input  logic [3:0]   header_done,
+  input  logic [3:0]   header_waiting,
 
   output logic [3:0]   discard,
-  output logic         packet_taken
+  output logic         packet_taken,
+  output logic [3:0]   busy
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -72,21 +72,41 @@ module rpe_ingress #(
 
   // admission of the port register
   logic [1:0] port_engine;
+  logic       port_first;
   logic       port_may_record;
   logic       port_discard;
   logic       header_room;
   logic       admit;
   logic       drop;
   logic       port_free;
-  logic       beat_may_record;
 
   assign port_engine = port_user[1:0];
-  assign port_may_record = !port_index[3];
+  assign port_first = (port_index == 4'd0);
   assign port_discard = discard[port_engine];
-  assign beat_may_record = beat_valid && !beat_index[3];
 
-  // a beat that may finish its header needs a free place in the header queue behind it
-  assign header_room = (4'(header_count) + 4'(parse_record) + 4'(beat_may_record)) < 4'(HEADER_DEPTH);
+  // a beat that may finish its header needs its engine's place in the matcher free, with no other
+  // header of that engine on its way there
+  logic [3:0] header_parsing;
+  logic [3:0] header_parsed;
+  logic [3:0] header_held;
+
+  // the parser's flag is read only once no earlier beat of the engine is still ahead of it in the parser
+  assign port_may_record = !port_index[3]
+                           && (port_first || header_parsing[port_engine] || !header_done[port_engine]);
+
+  // such a beat counts through the parser and its output register whether it finishes the header or not
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_parsing <= 4'b0000;
+      header_parsed <= 4'b0000;
+    end else begin
+      header_parsing <= {3'd0, admit && port_may_record} << port_engine;
+      header_parsed <= header_parsing;
+    end
+  end
+
+  assign header_held = header_waiting | header_parsing | header_parsed;
+  assign header_room = !header_held[port_engine];
 
   assign admit = port_valid && !port_discard && (queued[port_engine] < COUNT_BITS'(QUEUE_DEPTH))
                  && (!port_may_record || header_room);
@@ -169,11 +189,9 @@ module rpe_ingress #(
   end
 
   // packet tag and flow of the open packet
-  logic       port_first;
   logic [7:0] admit_tag;
   logic [10:0] admit_user;
 
-  assign port_first = (port_index == 4'd0);
   assign admit_tag = port_first ? tag_count : packet_tag[port_engine];
   assign admit_user = port_first ? port_user[12:2] : packet_user[port_engine];
 
@@ -248,34 +266,36 @@ module rpe_ingress #(
   // engine ready
   // every count here is taken before the releases of this edge and without the beat arriving at it, so
   // the flag errs on the safe side by a cycle; only the engine of that beat is read from the port
-  logic [3:0] header_used;
-  logic       header_ok;
   logic [3:0] engine_ready_next;
-
-  assign header_used = 4'(header_count) + 4'(parse_record) + 4'(beat_may_record)
-                       + 4'(port_valid && port_may_record) + 4'(skid_valid && !skid_index[3])
-                       + 4'(s_axis_tready);
-  assign header_ok = header_used < 4'(HEADER_DEPTH);
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       logic [3:0] held;
       logic       room_with;
       logic       room_without;
+      logic       done;
       logic       may_with;
       logic       may_without;
+      logic       header_clear;
 
       held = 4'(queued[e]) + 4'(port_valid && (port_engine == 2'(e)))
              + 4'(skid_valid && (skid_user[1:0] == 2'(e)));
       room_without = held < 4'(QUEUE_DEPTH);
       room_with = (held + 4'd1) < 4'(QUEUE_DEPTH);
-      may_without = (next_index[e] < 4'd8);
-      may_with = s_axis_tlast || (next_index[e] < 4'd7);
+
+      // the open packet of the engine has its header, with no first beat of the engine held back
+      done = header_done[e] && !header_parsing[e] && !(port_valid && (port_engine == 2'(e)) && port_first)
+             && !(skid_valid && (skid_user[1:0] == 2'(e)) && (skid_index == 4'd0));
+      may_without = (next_index[e] < 4'd8) && ((next_index[e] == 4'd0) || !done);
+      may_with = s_axis_tlast || ((next_index[e] < 4'd7) && ((next_index[e] == 4'd0) || !done));
+      header_clear = !header_held[e] && !(port_valid && (port_engine == 2'(e)) && port_may_record)
+                     && !(skid_valid && (skid_user[1:0] == 2'(e)) && !skid_index[3] && !done)
+                     && !(incoming_engine[e] && may_without);
 
       if (incoming_engine[e]) begin
-        engine_ready_next[e] = ready_next && room_with && (!may_with || header_ok);
+        engine_ready_next[e] = ready_next && room_with && (!may_with || header_clear);
       end else begin
-        engine_ready_next[e] = ready_next && room_without && (!may_without || header_ok);
+        engine_ready_next[e] = ready_next && room_without && (!may_without || header_clear);
       end
     end
   end
@@ -285,6 +305,14 @@ module rpe_ingress #(
       s_axis_engine_ready <= 4'b0000;
     end else begin
       s_axis_engine_ready <= engine_ready_next;
+    end
+  end
+
+  // beats of an engine still in ingress, the parser or steering
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      busy[e] = (port_valid && (port_engine == 2'(e))) || (skid_valid && (skid_user[1:0] == 2'(e)))
+                || (queued[e] != '0);
     end
   end
 

@@ -25,6 +25,7 @@ module rpe_parser (
   output logic [1:0]   entry_zone,
   output logic [7:0]   entry_tag,
   output logic [3:0]   release_engine,
+  output logic [3:0]   header_done,
 
   output logic         record_valid,
   output logic [1:0]   record_engine,
@@ -56,7 +57,6 @@ module rpe_parser (
   logic [7:0]  flags_q [4];
   logic [4:0]  start_q [4];
   logic        start_known_q [4];
-  logic        record_done_q [4];
   logic        entry_seen_q [4];
 
   logic [31:0] lane [4];
@@ -156,7 +156,7 @@ module rpe_parser (
   logic       transport_whole;
 
   assign packet_bytes = {beat_index, 4'b0000} + 8'(beat_bytes);
-  assign record_done = !first && record_done_q[beat_engine];
+  assign record_done = !first && header_done[beat_engine];
   assign header_complete = start_known && ((7'(beat_word) + 7'd4) >= 7'(start));
   assign record = beat_valid && !record_done && (beat_last || header_complete);
   assign ipv4_whole = ipv4 && (!beat_last || (packet_bytes >= {2'b00, ihl, 2'b00}));
@@ -186,12 +186,12 @@ module rpe_parser (
     if (!rst_n) begin
       for (int e = 0; e < 4; e++) begin
         start_known_q[e] <= 1'b0;
-        record_done_q[e] <= 1'b0;
+        header_done[e] <= 1'b0;
         entry_seen_q[e] <= 1'b0;
       end
     end else if (beat_valid) begin
       start_known_q[beat_engine] <= start_known;
-      record_done_q[beat_engine] <= record_done || record;
+      header_done[beat_engine] <= record_done || record;
       entry_seen_q[beat_engine] <= entry_seen || entry;
     end
   end
@@ -211,8 +211,10 @@ module rpe_parser (
     end
   end
 
+  // entry words load on every beat and record words on every beat up to the packet's record, so the
+  // deep payload-start logic stays off their enables and the valid flags mark the load that counts
   always_ff @(posedge clk) begin
-    if (entry) begin
+    if (beat_valid) begin
       entry_engine <= beat_engine;
       entry_data <= beat_data;
       entry_lanes <= lanes;
@@ -227,7 +229,7 @@ module rpe_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (record) begin
+    if (beat_valid && !record_done) begin
       record_engine <= beat_engine;
       record_tag <= beat_tag;
       record_flow <= beat_flow;

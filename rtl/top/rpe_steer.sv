@@ -28,7 +28,9 @@ module rpe_steer #(
   output logic [3:0]   feed_flow_start,
   output logic [1:0]   feed_zone [4],
   output logic [7:0]   feed_tag [4],
-  input  logic [3:0]   feed_ready
+  input  logic [3:0]   feed_ready,
+
+  output logic [3:0]   busy
 );
 
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
@@ -57,8 +59,9 @@ module rpe_steer #(
     entry_t                  queue [QUEUE_DEPTH];
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] behind;
     logic [COUNT_BITS-1:0]   count;
-    logic [3:0]              taken;
+    logic [3:0]              remaining;
     logic [CREDIT_BITS-1:0]  credit;
 
     logic        pending_valid;
@@ -73,7 +76,6 @@ module rpe_steer #(
 
     entry_t      head;
     logic        head_valid;
-    logic [3:0]  remaining;
     logic        have_lane;
     logic [1:0]  lane;
     logic        lane_last;
@@ -88,10 +90,10 @@ module rpe_steer #(
 
     assign push = entry_valid && (entry_engine == 2'(e));
     assign head = queue[read_pointer];
+    assign behind = (read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
     assign head_valid = (count != '0);
-    assign remaining = head.lanes & ~taken;
     assign have_lane = head_valid && (remaining != 4'b0000);
-    assign empty_packet = head_valid && (head.lanes == 4'b0000);
+    assign empty_packet = head_valid && (remaining == 4'b0000);
     assign can_send = (credit != '0);
 
     // lowest lane not yet taken
@@ -122,7 +124,7 @@ module rpe_steer #(
         write_pointer <= '0;
         read_pointer <= '0;
         count <= '0;
-        taken <= 4'b0000;
+        remaining <= 4'b0000;
         credit <= CREDIT_BITS'(CREDITS);
         pending_valid <= 1'b0;
         feed_valid[e] <= 1'b0;
@@ -132,14 +134,18 @@ module rpe_steer #(
           write_pointer <= (write_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
         end
         if (pop) begin
-          read_pointer <= (read_pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+          read_pointer <= behind;
         end
         count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
-        if (pop) begin
-          taken <= 4'b0000;
-        end else if (take) begin
-          taken <= taken | (4'b0001 << lane);
+        // the head's untaken lanes are held in a register, so the send decision starts from flops and
+        // not from the queue read, and a new head brings its lanes from the queue or the arriving entry
+        if (head_valid && !pop) begin
+          if (take) begin
+            remaining <= remaining & ~(4'b0001 << lane);
+          end
+        end else begin
+          remaining <= (count > COUNT_BITS'(1)) ? queue[behind].lanes : entry_lanes;
         end
 
         credit <= credit - CREDIT_BITS'(send) + CREDIT_BITS'(feed_ready[e]);
@@ -179,7 +185,7 @@ module rpe_steer #(
       if (take) begin
         pending_data <= lane_data;
         pending_count <= lane_count;
-        pending_sop <= head.sop && (taken == 4'b0000);
+        pending_sop <= head.sop && (remaining == head.lanes);
         pending_eop <= head.eop && lane_last;
         pending_flow <= head.flow;
         pending_flow_start <= head.flow_start;
@@ -187,6 +193,9 @@ module rpe_steer #(
         pending_tag <= head.tag;
       end
     end
+
+    // a word waits here or is not yet scanned
+    assign busy[e] = pending_valid || (credit != CREDIT_BITS'(CREDITS));
 
     // feed port registers
     always_ff @(posedge clk) begin

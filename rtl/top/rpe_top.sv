@@ -44,9 +44,8 @@ module rpe_top (
   output logic [20:0]  scan_out
 );
 
-  localparam int GROUPS       = 8;
-  localparam int QUEUE_DEPTH  = 2;
-  localparam int HEADER_DEPTH = 4;
+  localparam int GROUPS      = 8;
+  localparam int QUEUE_DEPTH = 2;
 
   // resets
   logic core_reset_sync;
@@ -134,7 +133,9 @@ module rpe_top (
 
   logic [3:0]   parse_release;
   logic [3:0]   steer_release;
-  logic [2:0]   header_count;
+  logic [3:0]   header_done;
+  logic [3:0]   header_waiting;
+  logic [3:0]   ingress_busy;
 
   logic         record_valid;
   logic [1:0]   record_engine;
@@ -152,8 +153,7 @@ module rpe_top (
   logic [7:0]   record_flags;
 
   rpe_ingress #(
-    .QUEUE_DEPTH  (QUEUE_DEPTH),
-    .HEADER_DEPTH (HEADER_DEPTH)
+    .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ingress (
     .clk                 (clk),
     .rst_n               (unit_reset_n),
@@ -177,10 +177,11 @@ module rpe_top (
     .beat_tag            (beat_tag),
     .parse_release       (parse_release),
     .steer_release       (steer_release),
-    .parse_record        (record_valid),
-    .header_count        (header_count),
+    .header_done         (header_done),
+    .header_waiting      (header_waiting),
     .discard             (discard),
-    .packet_taken        (packet_taken)
+    .packet_taken        (packet_taken),
+    .busy                (ingress_busy)
   );
 
   logic         entry_valid;
@@ -220,6 +221,7 @@ module rpe_top (
     .entry_zone         (entry_zone),
     .entry_tag          (entry_tag),
     .release_engine     (parse_release),
+    .header_done        (header_done),
     .record_valid       (record_valid),
     .record_engine      (record_engine),
     .record_tag         (record_tag),
@@ -246,6 +248,7 @@ module rpe_top (
   logic [3:0]  feed_flow_start;
   logic [1:0]  feed_zone [4];
   logic [7:0]  feed_tag [4];
+  logic [3:0]  steer_busy;
 
   rpe_steer #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -274,7 +277,8 @@ module rpe_top (
     .feed_flow_start  (feed_flow_start),
     .feed_zone        (feed_zone),
     .feed_tag         (feed_tag),
-    .feed_ready       (feed_ready)
+    .feed_ready       (feed_ready),
+    .busy             (steer_busy)
   );
 
   // header decisions
@@ -300,10 +304,9 @@ module rpe_top (
   logic [63:0]  header_alert_data;
   logic         header_alert_ready;
   logic         decision;
+  logic [3:0]   header_busy;
 
-  rpe_header_match #(
-    .HEADER_DEPTH (HEADER_DEPTH)
-  ) u_header_match (
+  rpe_header_match u_header_match (
     .clk                (clk),
     .rst_n              (unit_reset_n),
     .record_valid       (record_valid),
@@ -320,7 +323,7 @@ module rpe_top (
     .record_dport       (record_dport),
     .record_flags_valid (record_flags_valid),
     .record_flags       (record_flags),
-    .header_count       (header_count),
+    .header_waiting     (header_waiting),
     .prefix_value       (prefix_value),
     .prefix_length      (prefix_length),
     .range_low          (range_low),
@@ -340,12 +343,14 @@ module rpe_top (
     .alert_valid        (header_alert_valid),
     .alert_data         (header_alert_data),
     .alert_ready        (header_alert_ready),
-    .decision           (decision)
+    .decision           (decision),
+    .busy               (header_busy)
   );
 
   // alerts
   logic [3:0] alert_ready;
   logic       alert_sent;
+  logic [3:0] alert_busy;
 
   rpe_alert_merge u_alert_merge (
     .clk           (clk),
@@ -360,8 +365,16 @@ module rpe_top (
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tready (m_axis_tready),
-    .alert_sent    (alert_sent)
+    .alert_sent    (alert_sent),
+    .busy          (alert_busy)
   );
+
+  // an engine is idle when no unit holds a beat, word, header, vector or alert of it
+  logic [3:0] idle;
+
+  always_ff @(posedge clk) begin
+    idle <= ~(ingress_busy | steer_busy | header_busy | alert_busy);
+  end
 
   // register access
   logic        request;
@@ -425,6 +438,7 @@ module rpe_top (
     .core_rdata      (core_rdata),
     .enable          (enable),
     .discard         (discard),
+    .idle            (idle),
     .byte_scanned    (stat_byte),
     .decision        (decision),
     .packet_taken    (packet_taken),
