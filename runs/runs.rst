@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, ideal clocks before the clock tree. Hold is not judged before the clock tree. Overflow counts overflowing global-route edges. Area is the outline.
+One row per run that reached a stage. Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, ideal clocks before the clock tree. Hold is not judged before the clock tree. Overflow counts overflowing global-route edges. Area is the outline. Runs P5 to P8 were made on the RTL and flow that commit 287d2dc holds.
 
 .. list-table::
    :header-rows: 1
