@@ -232,7 +232,7 @@ After a core reset each engine's beats are discarded through that engine's next 
 Packet tag
 ~~~~~~~~~~
 
-Ingress gives each packet that it does not discard an 8-bit tag, counting from 0 after a core reset and wrapping at 256. Alerts carry the tag of their packet.
+Ingress gives each packet that it does not discard an 8-bit tag when it takes the packet's first beat, counting from 0 after a core reset and wrapping at 256. Packets of different engines therefore take their tags in the order of their first beats. Alerts carry the tag of their packet.
 
 Header rules
 ------------
