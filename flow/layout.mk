@@ -9,7 +9,6 @@ ENGINE_ABSTRACT := $(ENGINE_LAYOUT)/abstract/rpe_engine.lef
 
 layout: layout-engine layout-top
 layout-engine: $(ENGINE_LAYOUT)/place_detail/rpe_engine.odb
-layout-top: $(TOP_LAYOUT)/place_detail/rpe_top.odb
 engine-abstract: $(ENGINE_ABSTRACT)
 
 # the engine's placed netlist and DEF are what equivalence and the early sign-off take
@@ -21,10 +20,6 @@ COMMON_LAYOUT := flow/common/libraries.tcl flow/common/stage.tcl
 # settings by level; placement density is the placer's target in the free rows
 engine_environment = LAYOUT_DESIGN=rpe_engine LAYOUT_OUT=$(ENGINE_LAYOUT) LAYOUT_NETLIST=$(ENGINE_NETLIST) \
 	LAYOUT_SDC=constraints/rpe_engine.func.sdc LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.60
-top_environment = LAYOUT_DESIGN=rpe_top LAYOUT_OUT=$(TOP_LAYOUT) LAYOUT_NETLIST=$(TOP_NETLIST) \
-	LAYOUT_SDC=constraints/rpe_top.func.sdc LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.50 \
-	ENGINE_ABSTRACT=$(dir $(ENGINE_ABSTRACT)) LAYOUT_NET_LAYERS="$(NET_LAYERS)"
-TOP_LAYOUT_SCRIPTS := flow/top/passthrough.tcl
 
 # one stage: stamp of its inputs, then the script on the previous stage's database
 # $(1) level, $(2) stage, $(3) previous stage's database or netlist, $(4) further inputs
@@ -50,11 +45,6 @@ $(ENGINE_ABSTRACT): $(STAMPS)/engine_abstract.sha
 	mkdir -p $(@D)
 	$(engine_environment) $(PNR) flow/engine/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -40 $(@D)/abstract.log; exit 1; }
 
-$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),constraints/rpe_top.func.sdc $(CELLS_DONT_USE) flow/common/scan_swap.tcl $(ENGINE_ABSTRACT) $(TOP_LAYOUT_SCRIPTS)))
-$(eval $(call layout_stage,top,pdn,$(TOP_LAYOUT)/floorplan/rpe_top.odb))
-$(eval $(call layout_stage,top,place_global,$(TOP_LAYOUT)/pdn/rpe_top.odb,constraints/rpe_top.func.sdc $(TOP_LAYOUT_SCRIPTS)))
-$(eval $(call layout_stage,top,place_detail,$(TOP_LAYOUT)/place_global/rpe_top.odb,constraints/rpe_top.func.sdc flow/common/scan_plan.tcl $(TOP_LAYOUT_SCRIPTS)))
-
 $(ENGINE_LAYOUT)/place_global/rpe_engine.v $(ENGINE_LAYOUT)/place_global/rpe_engine.def: $(ENGINE_LAYOUT)/place_global/rpe_engine.odb
 
 # floorplan and scan targets, at the start and on the placed design
@@ -66,8 +56,6 @@ check-floorplan-engine: $(ENGINE_LAYOUT)/place_detail/rpe_engine.odb
 	$(call check_floorplan,engine,place_detail)
 	CHECK_LEVEL=rpe_engine CHECK_CHAINS=$(ENGINE_LAYOUT)/place_detail/scan_chains.tsv sh scripts/check_floorplan_test.sh \
 		$(ENGINE_LAYOUT)/place_detail/rpe_engine.def $(BUILD)/tests/check_floorplan "$(PNR) scripts/check_floorplan.tcl"
-check-floorplan-top: $(TOP_LAYOUT)/place_detail/rpe_top.odb
-	ENGINE_ABSTRACT=$(dir $(ENGINE_ABSTRACT)) $(call check_floorplan,top,place_detail)
 
 # pictures of the placed levels
 picture = PICTURE_DEF=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) PICTURE_RESOLUTION=$(3) PICTURE_LEFS="$(4)" \
@@ -75,14 +63,5 @@ picture = PICTURE_DEF=$(abspath $(1)) PICTURE_FILE=$(abspath $(2)) PICTURE_RESOL
 pictures: $(ENGINE_LAYOUT)/place_detail/rpe_engine.png $(TOP_LAYOUT)/place_detail/rpe_top.png
 $(ENGINE_LAYOUT)/place_detail/rpe_engine.png: $(ENGINE_LAYOUT)/place_detail/rpe_engine.odb flow/common/picture.tcl
 	$(call picture,$(ENGINE_LAYOUT)/place_detail/rpe_engine.def,$@,0.1,)
-$(TOP_LAYOUT)/place_detail/rpe_top.png: $(TOP_LAYOUT)/place_detail/rpe_top.odb flow/common/picture.tcl
-	$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.2,$(abspath $(ENGINE_ABSTRACT)))
 
-# trial global route of the top, with a congestion picture over the spine
-congestion-top: $(TOP_LAYOUT)/congestion/spine.png
-$(TOP_LAYOUT)/congestion/overflow.rpt: $(TOP_LAYOUT)/place_detail/rpe_top.odb flow/top/congestion.tcl $(TOP_LAYOUT_SCRIPTS)
-	mkdir -p $(@D)
-	$(top_environment) $(PNR) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -40 $(@D)/congestion.log; exit 1; }
-$(TOP_LAYOUT)/congestion/spine.png: $(TOP_LAYOUT)/congestion/overflow.rpt flow/common/picture.tcl
-	PICTURE_AREA="$$(cat $(@D)/spine_area.txt)" PICTURE_CONGESTION=M2-M7 \
-		$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.1,$(abspath $(ENGINE_ABSTRACT)))
+include flow/layout_top.mk
