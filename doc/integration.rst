@@ -40,7 +40,7 @@ The chip's side of each port path must fit in the budget given in the specificat
 Clocks
 ------
 
-``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins. The block times the paths between the two domains as synchronous, with the edges aligned at its pins, and has no synchronizer between them. Skew that the chip leaves between the two pins therefore falls on those paths. The block's timing views give the insertion delay of both clocks from their pins to the registers, so the chip's clock tree can balance the two pins against them.
+``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds.
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
 
@@ -56,16 +56,18 @@ Ingress
 
 Each packet names its flow and zone in ``tuser`` on its first beat, and ``flow[1:0]`` selects its engine for all beats of the packet. Beats for different engines may interleave beat by beat. The beats of one engine must belong to one packet until its ``tlast``. A single flow is scanned at one byte per cycle, so the upstream reaches the full rate only when its flows spread over the four values of ``flow[1:0]``.
 
-``s_axis_engine_ready[e]`` high in a cycle means that a beat for engine e sent at the next rising edge moves on without waiting. An upstream that sends engine e's beats only while bit e is high never blocks one engine behind another. A beat for an engine whose bit is low is still taken while ``s_axis_tready`` is high, but it then holds the skid register, and every engine waits until that engine has room.
+The first beat of every packet has ``packet_start`` set in ``tuser``, and no other beat has it.
+
+``s_axis_engine_ready[e]`` may be read directly or through one register. An upstream that sends engine e's beats only while bit e, as it sees it, is high never blocks one engine behind another, even with several beats of engine e back to back, because ingress keeps room for the beats that arrive before the upstream sees the bit fall. A beat for an engine whose bit is low is still taken while ``s_axis_tready`` is high, but it then holds the skid register, and every engine waits until that engine has room.
 
 Packets for one engine are scanned in order. All packets taken are parsed and scanned, except the beats discarded after a core reset and the packets cut off by the reset itself.
 
 The first packet after a core reset
 -----------------------------------
 
-The upstream is not reset with the block and may be in mid-packet. After each core reset the stream of each engine therefore discards its beats through that engine's next ``tlast``. The discarded beats are not parsed or scanned, raise no alert and take no packet tag. ``STATUS.discard`` shows which engines are still discarding.
+The upstream is not reset with the block and may be in mid-packet. After each core reset each engine therefore discards its beats until a beat with ``packet_start`` arrives. That beat starts a packet that is parsed and scanned normally. The discarded beats are not parsed or scanned, raise no alert and take no packet tag. ``STATUS.discard`` shows which engines are still discarding.
 
-An upstream that was in mid-packet simply carries on, and the rest of that packet is dropped. An upstream that starts at a packet boundary, for instance after its own reset, sends one single-beat packet with ``tlast`` for each engine (``flow[1:0]`` from 0 to 3, ``tkeep`` may be zero) once ingress is enabled, and then waits until ``STATUS.discard`` reads zero.
+An upstream that was in mid-packet simply carries on, and the rest of that packet is dropped. An upstream that starts at a packet boundary loses nothing.
 
 Software bring-up
 -----------------
@@ -79,9 +81,8 @@ Ingress stays closed after a core reset until ``CTRL.enable`` is set. After powe
 5. Write the engine tables through the broadcast window: the byte-class map, the transition banks of groups 0 to ``GROUPS`` - 1, the accept table and the rule table. Every row is written, with unused accept pairs and rules marked invalid.
 6. Write the context-clear command (table 12, row 0, word 0) through the broadcast window.
 7. Set ``CTRL.enable``.
-8. Have the upstream send the single-beat packet for each engine, and wait until ``STATUS.discard`` reads zero.
 
-A later core reset clears the comparators and ``CTRL`` but keeps the tables, so steps 3 and 6 to 8 are repeated after it. The context clear is redundant straight after a reset, which also clears the row-valid vectors, but it is harmless and keeps one sequence for both cases.
+A later core reset clears the comparators and ``CTRL`` but keeps the tables, so steps 3, 6 and 7 are repeated after it. The context clear is redundant straight after a reset, which also clears the row-valid vectors, but it is harmless and keeps one sequence for both cases.
 
 Rows are written word by word in ascending order, and the last word writes the row. A row written through the broadcast window must not be interleaved with a row written to one engine, because each engine keeps one set of staged words for both windows.
 
@@ -90,7 +91,7 @@ Table changes in service
 
 Header rules and comparators can be rewritten during traffic. A packet in the matcher at the time may see old and new values.
 
-A DFA reload (byte-class map, transition banks or accept table) must be followed by the context clear, because the saved rows hold states of the old DFA. The clear is meant for an idle engine. The upstream therefore holds that engine's flows, and software waits until the packets already taken have been scanned and combined before it loads and clears. The block has no idle flag. ``SNAP_BYTES`` stops advancing when scanning ends, and the combining that remains after the last byte is bounded as the specification derives (Rate and accept density). A change of the rule table or accept table that gives content bits a new meaning also needs the clear, because the saved bitmaps still hold the old bits.
+A DFA reload (byte-class map, transition banks or accept table) must be followed by the context clear, because the saved rows hold states of the old DFA. A packet that has already taken its states when the clear arrives scans on with them, but its row stays invalid, so no later packet takes states older than the clear. Packets that are scanned while the tables change may see old and new rows, so the upstream should hold the engine's flows, and software should wait until the packets already taken have been scanned, before it loads and clears. ``STATUS.idle`` shows when nothing of an engine is left in the block. A change of the rule table or accept table that gives content bits a new meaning also needs the clear, because the saved bitmaps still hold the old bits.
 
 Alerts
 ------

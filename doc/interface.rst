@@ -57,10 +57,10 @@ Ports of the block
      - ``clk``
      - last beat of a packet
    * - ``s_axis_tuser``
-     - 13
+     - 14
      - in
      - ``clk``
-     - ``{flow_start, zone[1:0], flow[9:0]}``
+     - ``{packet_start, flow_start, zone[1:0], flow[9:0]}``
    * - ``s_axis_tvalid``
      - 1
      - in
@@ -184,9 +184,9 @@ Ingress
 
 A packet is a run of beats from the first beat after a ``tlast`` to the next ``tlast``. The packet's data starts with its IPv4 header. On every beat but the last all 16 bytes are taken, whatever ``tkeep`` holds. On the last beat the byte count is the position of the highest set ``tkeep`` bit plus one, and zero when ``tkeep`` is zero.
 
-``tuser`` is read on the first beat of a packet. ``flow[1:0]`` selects the engine and must be the same on every beat of the packet, ``flow[9:2]`` is the flow within that engine, ``zone`` selects the header rule table, and ``flow_start`` marks the first packet of a flow.
+``tuser`` is read on the first beat of a packet. ``flow[1:0]`` selects the engine and must be the same on every beat of the packet, ``flow[9:2]`` is the flow within that engine, ``zone`` selects the header rule table, and ``flow_start`` marks the first packet of a flow. ``packet_start`` must be set on the first beat of every packet and clear on every other beat. Ingress reads it only to end the discard after a core reset.
 
-Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and its skid register can take a beat. ``s_axis_engine_ready[e]`` high in a cycle means that a beat for engine e transferred at the next rising edge moves on without waiting, so an upstream that sends engine e's beats only while bit e is high never blocks one engine behind another. A beat sent for an engine whose bit is low is still taken if ``tready`` is high, and then holds the skid register until that engine has room.
+Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and its skid register can take a beat. ``s_axis_engine_ready[e]`` allows a response latency of one cycle. A beat for engine e transferred at a rising edge moves on without waiting when bit e was high in the cycle before that edge or in the cycle before that one. An upstream that sends engine e's beats only while bit e is high, as it sees the bit directly or through one register, therefore never blocks one engine behind another, even when it sends several beats of one engine back to back. Ingress keeps room for the two beats per engine that can arrive after it lowers a bit. A beat sent for an engine whose bit was low in both cycles is still taken if ``tready`` is high, and then holds the skid register until that engine has room.
 
 Ingress is closed (``tready`` and ``engine_ready`` low) during a core reset and until software sets ``CTRL.enable``.
 
@@ -227,7 +227,7 @@ A packet that ends before the end of its IPv4 header is matched as not IPv4 and 
 
 Every packet reaches its engine, including one with no payload, and every packet gets exactly one header decision.
 
-After a core reset each engine's beats are discarded through that engine's next ``tlast``, since the upstream may be in mid-packet. An upstream that starts at a packet boundary sends one beat with ``tlast`` per engine after each core reset, and that packet is discarded. ``STATUS.discard`` shows which engines are still discarding.
+After a core reset each engine discards its beats until a beat with ``packet_start`` arrives, since the upstream may be in mid-packet. That beat and the rest of its packet are processed normally, so an upstream that starts at a packet boundary loses nothing. ``STATUS.discard`` shows which engines are still discarding.
 
 Packet tag
 ~~~~~~~~~~
@@ -315,11 +315,11 @@ Scanning a packet
 
 The reference model below is the behaviour at the ports, byte for byte.
 
-1. At the start of a packet the engine takes the flow's saved states and bitmap. It takes state 0 in every group and an empty bitmap instead when the packet has ``flow_start``, or when the flow's row has not been saved since the last core reset or context clear. The seen mask and the fired mask of the packet start empty.
+1. At the start of a packet the engine takes the flow's saved states and bitmap. It takes state 0 in every group and an empty bitmap instead when the packet has ``flow_start``, or when the flow's row has not been saved since the last core reset or context clear by a packet that took its own states after that clear. The seen mask and the fired mask of the packet start empty.
 2. Each payload byte, at offset i from the first payload byte, moves every group g one step: ``class = map[byte][4g+3:4g]``, the entry at row ``{state, class[3]}`` and position ``class[2:0]`` gives the next state.
 3. An accepting step of group g to state s is an accept ``(g, s[4:0])``. Accepts of one byte are taken in ascending group order. An accept already in the packet's seen mask is dropped; otherwise it is added to the mask and its accept-table row is read.
 4. Each valid pair of that row, in ascending pair order, sets ``content_bit`` in the bitmap and then checks its rule: the rule fires when its ``valid`` is set, the packet's hit vector has its header rule, every required bit is set in the bitmap, and the rule is not in the fired mask. A firing rule is added to the fired mask and sends an alert with offset i.
-5. At the end of the packet the final states and bitmap are saved in the flow's row.
+5. At the end of the packet the final states and bitmap are saved in the flow's row. The row becomes valid unless a context clear came after the packet took its states, in which case it stays invalid.
 
 So each rule alerts at most once per packet, and the bitmap carries partial hits from one packet of a flow to the next until ``flow_start``.
 
@@ -526,9 +526,9 @@ Where requests meet
    * - a flow whose row was not saved since a core reset or a context clear
      - the packet starts from state 0 with an empty bitmap
    * - a context clear while packets are in the engine
-     - rows of packets already started are saved at their end and are valid again; the clear is meant to follow a DFA load while ``STATUS.idle`` is set for every engine
+     - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved
    * - a core reset in mid-packet
-     - each engine discards its beats through its next ``tlast``
+     - each engine discards its beats until the next beat with ``packet_start``, which is processed
    * - an AXI4-Lite access in the first cycle after a reset ends
      - the slave takes it once both domains are out of reset, and answers it normally
    * - a core reset during an AXI4-Lite access
@@ -546,7 +546,7 @@ Resets
      - What it resets
      - What it leaves
    * - ``rst_n`` alone
-     - every ``clk`` register: ingress (closed, discarding through each engine's next ``tlast``), parser, steering, header matcher, alert merge, control and comparator registers, counters, and the engines with their row-valid vectors, masks and queues
+     - every ``clk`` register: ingress (closed, then discarding each engine's beats until one with ``packet_start``), parser, steering, header matcher, alert merge, control and comparator registers, counters, and the engines with their row-valid vectors, masks and queues
      - the AXI4-Lite front end, the pass-through, and the content of every memory
    * - ``lite_rst_n`` alone
      - the AXI4-Lite front end
