@@ -94,3 +94,43 @@ One fault was found by working cases while the specification was written, after 
      - serious
      - The matcher holds one waiting packet per engine and starts the oldest one whose engine has a credit, and ingress counts header room per engine.
      - bench test=backpressure
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements gave five more cases. Nothing was run to find them. Each held for the plan, and each is fixed in the specification and the design as given below. The first reverses the turned macros of findings 9 and 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 14
+     - ASAP7 is a FinFET process, with fins and gates in one direction. A memory turned by 90 degrees has its bit cells across that direction and can't be made, although its abstract view places, routes and passes DRC. The plan turned twelve macros: the four header tables and the flow context and rule table of every engine.
+     - serious
+     - Every macro is placed R0, R180, MX or MY. The partition is sized from a row of all twelve macros, with the two 84 um tall macros upright at its ends, and the header tables stand upright in a taller spine. The outline is derived again before freeze.
+     - engine and top floorplan runs, floorplan check in CI (macro orientation)
+   * - 15
+     - After a core reset the upstream is idle and starts at a packet boundary. Ingress discards each engine's beats through its next ``tlast``, so the first whole packet of every engine is dropped uninspected, attack string and all. ``tuser`` had no bit that tells a first beat from a later one.
+     - serious
+     - ``tuser`` carries ``packet_start``. After a core reset an engine's beats are discarded only until a beat with ``packet_start``, which is processed.
+     - bench test=core_reset
+   * - 16
+     - The plan let the chip balance ``clk`` and ``lite_clk`` against the insertion delays in the timing views. With 300 ps on ``clk`` and 180 ps on ``lite_clk`` inside the block, the chip would delay ``lite_clk`` by 120 ps, and the internal paths from ``lite_clk`` to ``clk``, signed off with edges aligned at the pins, would lose those 120 ps of setup, while the block's Liberty view would not show them.
+     - serious
+     - The block balances both trees to the same insertion delay at the registers where they meet, within 10 ps. The chip must align the two pins within 20 ps and must not skew them, and the constraints add those 20 ps to the setup and hold uncertainty between the clocks.
+     - top clock tree run, flat timing and clock checks
+   * - 17
+     - A packet of flow F is in the engine with a partial match in its bitmap when software clears the contexts after a DFA reload. At its end the packet saves and makes its row valid again, so F's next packet starts from states and bitmap bits of the old rule set and can fire a rule on half a match.
+     - serious
+     - At a context clear every packet that has taken its states is marked. A marked packet leaves its row invalid, and a successor that would take its states by bypass starts from state 0 with an empty bitmap.
+     - bench test=table_load
+   * - 18
+     - An upstream that decides on a registered copy of ``s_axis_engine_ready`` sends a second beat for engine 0 after the flag has fallen. With steering holding one beat per engine, that beat waits in the shared ingress register and every other engine waits behind it.
+     - moderate
+     - ``s_axis_engine_ready`` allows one cycle of response latency, and ingress keeps room for the two beats per engine that can arrive after it lowers a bit.
+     - bench test=backpressure

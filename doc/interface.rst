@@ -293,7 +293,7 @@ A packet that is not IPv4 hits no rule. Prefix comparator i hits an address when
 Header decision
 ~~~~~~~~~~~~~~~
 
-The header matcher holds one waiting packet per engine and takes the oldest one whose engine has a vector credit, so the packets of one engine keep their order and an engine that holds all three of its credits does not hold back the others. It reads 16 rules a cycle, so it gives one 256-bit hit vector every 16 cycles. For every rule that hits with ``header_only`` set, the matcher sends a header-only alert. The hit vector goes to the packet's engine, which combines it with the packet's content hits.
+The header matcher holds up to two waiting packets per engine, in order, and takes the oldest packet at the head of an engine's line whose engine has a vector credit, so the packets of one engine keep their order and an engine that holds all three of its credits does not hold back the others. A packet that moves to the head of its line counts as arriving then, so the order of decisions between engines is free. Two places are needed because the two beats that may follow a rise of ``engine_ready`` can end one packet at its header and start the next. It reads 16 rules a cycle, so it gives one 256-bit hit vector every 16 cycles. For every rule that hits with ``header_only`` set, the matcher sends a header-only alert. The hit vector goes to the packet's engine, which combines it with the packet's content hits.
 
 Content rules
 -------------
@@ -526,7 +526,7 @@ Where requests meet
    * - a flow whose row was not saved since a core reset or a context clear
      - the packet starts from state 0 with an empty bitmap
    * - a context clear while packets are in the engine
-     - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved
+     - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; a packet that has not started and still waits for its states by the bypass has not taken them, so it also starts from state 0 with an empty bitmap, and its own row is saved normally; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved
    * - a core reset in mid-packet
      - each engine discards its beats until the next beat with ``packet_start``, which is processed
    * - an AXI4-Lite access in the first cycle after a reset ends

@@ -76,7 +76,7 @@ Units of the top
 
 A packet passes ingress, the parser and steering in order. The parser keeps one state per engine because beats of different engines interleave. It hands the header fields to the matcher and the payload to steering, which cuts it into words of 0 to 4 bytes for the engine. A packet without payload still sends one empty word (count 0, with start and end of packet set). Each packet thus reaches its engine and takes its header decision there.
 
-The matcher compares both addresses with the 8 prefix comparators and both ports with the 8 range comparators once per packet. It then reads the rule table of the zone at ``{zone[1:0], slice[3:0]}`` for 16 cycles. Each of the four header macros gives four 64-bit rule entries per read, and each entry is checked against the comparator results, the protocol and the flags. The 16 results of a cycle form one slice of the hit vector, which is sent to the engine of the packet with the packet tag. The matcher holds one waiting packet per engine and starts the oldest one whose engine has a vector credit, in the cycle its previous packet reads its last slice, so decisions follow one another with no gap. An engine that holds all three of its credits therefore holds back only its own packets. A rule with ``header_only`` set raises an alert from the matcher itself, because it has no content to wait for.
+The matcher compares both addresses with the 8 prefix comparators and both ports with the 8 range comparators once per packet. It then reads the rule table of the zone at ``{zone[1:0], slice[3:0]}`` for 16 cycles. Each of the four header macros gives four 64-bit rule entries per read, and each entry is checked against the comparator results, the protocol and the flags. The 16 results of a cycle form one slice of the hit vector, which is sent to the engine of the packet with the packet tag. The matcher holds up to two waiting packets per engine and starts the oldest one at the head of a line whose engine has a vector credit, in the cycle its previous packet reads its last slice, so decisions follow one another with no gap. An engine that holds all three of its credits therefore holds back only its own packets. A rule with ``header_only`` set raises an alert from the matcher itself, because it has no content to wait for.
 
 Alerts from the engines and the matcher meet in the alert merge, which serves them round-robin and adds the engine number to the flow field. Table and register accesses arrive on ``lite_clk`` and are carried out by the configuration unit on ``clk``. The configuration bus reaches the engines as a broadcast, with one outstanding request per engine.
 
@@ -375,7 +375,7 @@ Clocks, resets and modes
      - asynchronous to both
      - 30 ps
 
-Hold uncertainty is 8 ps on all three clocks. Setup is timed at SS, 0.63 V and 100 C, and hold at SS and FF, with 5% OCV on cells and nets and extracted parasitics. Because the chip delivers ``lite_clk`` from the same divider as ``clk``, paths between the two are timed as synchronous and need no synchronizer. The AXI4-Lite ports therefore see their own clock at the boundary. The pass-through is the only logic on ``pt_clk`` and exchanges no signal with the other domains.
+Hold uncertainty is 8 ps on all three clocks. Setup is timed at SS, 0.63 V and 100 C, and hold at SS and FF, with 5% OCV on cells and nets and extracted parasitics. Because the chip delivers ``lite_clk`` from the same divider as ``clk``, paths between the two are timed as synchronous and need no synchronizer. The AXI4-Lite ports therefore see their own clock at the boundary. The chip aligns the rising edges of the two pins within 20 ps, and the block's own trees give both clocks the same insertion delay, within 10 ps, at the registers where the domains meet. The chip must not balance the two pins against the insertion delays in the timing views, since a path between the domains would then lose the skew added at the pins. The constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between ``clk`` and ``lite_clk``. The pass-through is the only logic on ``pt_clk`` and exchanges no signal with the other domains.
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Each is asynchronous at its pin and passes a two-flop synchronizer in its own domain, whose output is the domain's synchronous reset. The path from each reset pin to its synchronizer is bounded at 1.25 ns. Because ASAP7 has no scan flop with an asynchronous reset, all registers outside the synchronizers reset synchronously. The pass-through has no reset, because its 544 bits are data whose validity is carried inside the bus.
 
@@ -458,9 +458,9 @@ Floorplan
 
 The die is about 2:1. The four partitions sit 2 x 2 about a horizontal spine, the northern copies R0 with their pins on their south edge and the southern copies MX, which turns the pins of all four partitions toward the spine. A vertical centre channel joins the north edge to the spine for ingress and the south edge to the spine for alerts, AXI4-Lite, clocks, resets and scan. Because it holds the port registers it is not a plain channel, and it is as wide as its pins need. Plain channels are 12 um at most.
 
-The spine holds, from west to east, the first pass-through stage, one pair of header macros, the central units (parser, steering, configuration and alert merge), the second pair of header macros and the second pass-through stage. The header macros are placed R90 to leave part of the spine's height beside them free of macro blockage for the pass-through, which takes at most 70% of the free horizontal tracks in any column of the spine. The rule checks of each header macro sit at its pin edge.
+The spine holds, from west to east, the first pass-through stage, one pair of header macros, the central units (parser, steering, configuration and alert merge), the second pair of header macros and the second pass-through stage. The header macros stand upright, and the spine is tall enough to leave about 20 um of its height beside them free of macro blockage for the pass-through, which takes at most 70% of the free horizontal tracks in any column of the spine. The rule checks of each header macro sit at its pin edge.
 
-In the partition the transition banks, the accept table and the byte-class map form a row along the edge away from the spine, in facing pairs whose pin edges meet across a logic channel of at least 7 um that holds the two groups' loops. The flow context and rule table are placed R90 in the band along the pin edge beside the combiner, where M5 passes over them. The band also holds the feed FIFO, the class stage, the accept queue and the configuration logic. Partition utilization is 53% at the start, measured as standard-cell area (taps and fill excluded) over the core area less the macros and their halos.
+In the partition the transition banks, the accept table and the byte-class map form a row along the edge away from the spine, in facing pairs whose pin edges meet across a logic channel of at least 7 um that holds the two groups' loops. The flow context and rule table, 84 um tall, stand upright at the two ends of the row over the partition's full height, with their pin edges facing inward across a logic channel. The band between them, along the pin edge, holds the feed FIFO, the class stage, the accept queue, the combiner and the configuration logic. No macro is turned by 90 degrees, because a memory's bit cells in a FinFET process must keep the direction of the fins and gates. Partition utilization is 53% at the start, measured as standard-cell area (taps and fill excluded) over the core area less the macros and their halos.
 
 Partitions route signals on M2 to M5, and the top up to M7. M8 and M9 carry power over the whole die. The outline, the channel widths and the macro placement are derived in the Floorplan document. The die outline is fixed at RTL freeze, when it joins the specification's limits.
 

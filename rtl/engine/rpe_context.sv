@@ -58,6 +58,10 @@ module rpe_context #(
   logic [Records-1:0]    bitmap_ready;
   logic [Records-1:0]    states_final;
   logic [Records-1:0]    bitmap_final;
+  logic [Records-1:0]    record_marked;
+  logic [Records-1:0]    record_started;
+  logic [Records-1:0]    record_waiting;
+  logic [Records-1:0]    record_fresh;
 
   logic [2:0]            alloc_pointer;
   logic [2:0]            scan_pointer;
@@ -83,6 +87,9 @@ module rpe_context #(
   logic                  allocate_previous;
   logic [1:0]            link_record;
   logic                  allocate_read;
+  logic                  allocate_marked;
+  logic                  allocate_fresh;
+  logic                  allocate_bypass;
 
   logic [1:0]            new_record;
   logic                  new_states_ready;
@@ -144,10 +151,57 @@ module rpe_context #(
     allocate_flow <= lookup_flow;
     allocate_zone <= lookup_zone;
     allocate_tag <= lookup_tag;
-    allocate_linked <= !lookup_flow_start & match_found;
+    allocate_linked <= !lookup_flow_start & match_found & !record_marked[match_record];
     allocate_previous <= match_previous;
     link_record <= match_record;
     allocate_read <= !lookup_flow_start & !match_found & row_valid[lookup_flow];
+  end
+
+  // marks of a context clear
+  // a packet that took its states before the clear is marked, so it scans on but saves no valid row and
+  // hands no states on. one not yet started that waits on a marked packet by the bypass restarts from
+  // state 0 instead. the packet in the lookup counts as a record, because it read its row-valid bit before
+  // the clear
+  always_comb begin
+    logic [1:0] age;
+    logic [1:0] link_age;
+    for (int r = 0; r < Records; r++) begin
+      record_waiting[r] = record_valid[r] & record_linked[r] & !record_started[r]
+                          & !(packet_start & packet_record == 2'(r));
+    end
+    for (int r = 0; r < Records; r++) begin
+      age = 2'(r) - free_pointer[1:0];
+      link_age = record_link[r] - free_pointer[1:0];
+      record_fresh[r] = record_waiting[r] & !(record_waiting[record_link[r]] & link_age < age);
+    end
+  end
+
+  assign allocate_fresh = allocate_linked
+                          & ((allocate_marked & (record_marked[link_record] | !record_valid[link_record]))
+                             | (context_clear & !record_waiting[link_record]));
+  assign allocate_bypass = allocate_linked & !allocate_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_marked <= 1'b0;
+      record_marked <= '0;
+      record_started <= '0;
+    end else begin
+      allocate_marked <= lookup_valid & context_clear;
+      for (int r = 0; r < Records; r++) begin
+        if (allocate_valid && new_record == 2'(r)) begin
+          record_marked[r] <= (allocate_marked | context_clear) & !allocate_linked;
+          record_started[r] <= 1'b0;
+        end else begin
+          if (context_clear && record_valid[r] && !record_waiting[r]) begin
+            record_marked[r] <= 1'b1;
+          end
+          if (packet_start && packet_record == 2'(r)) begin
+            record_started[r] <= 1'b1;
+          end
+        end
+      end
+    end
   end
 
   // restore source
@@ -160,7 +214,7 @@ module rpe_context #(
     new_bitmap = '0;
     new_states_ready = !allocate_read;
     new_bitmap_ready = !allocate_read;
-    if (allocate_linked) begin
+    if (allocate_bypass) begin
       new_states_ready = states_final[link_record] | (scan_end & scan_end_record == link_record);
       new_bitmap_ready = bitmap_final[link_record] | (content_end & content_end_record == link_record);
       new_states = states_final[link_record] ? record_states[link_record] : scan_end_states;
@@ -217,13 +271,16 @@ module rpe_context #(
   end
 
   // row-valid vector
-  // a write-back in the cycle of a clear leaves its row valid, as a packet already started is saved at its end
+  logic save_valid;
+
+  assign save_valid = write_back & !record_marked[write_record] & !context_clear;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= '0;
     end else begin
       for (int f = 0; f < 256; f++) begin
-        row_valid[f] <= (row_valid[f] & !context_clear) | (write_back & record_flow[write_record] == 8'(f));
+        row_valid[f] <= (row_valid[f] & !context_clear) | (save_valid & record_flow[write_record] == 8'(f));
       end
     end
   end
@@ -277,6 +334,10 @@ module rpe_context #(
           if (record_linked[r] && content_end && content_end_record == record_link[r]) begin
             bitmap_ready[r] <= 1'b1;
           end
+          if (context_clear && record_fresh[r]) begin
+            states_ready[r] <= 1'b1;
+            bitmap_ready[r] <= 1'b1;
+          end
         end
       end
     end
@@ -289,8 +350,8 @@ module rpe_context #(
         record_flow[r] <= allocate_flow;
         record_zone[r] <= allocate_zone;
         record_tag[r] <= allocate_tag;
-        record_continues[r] <= allocate_linked & allocate_previous;
-        record_linked[r] <= allocate_linked;
+        record_continues[r] <= allocate_bypass & allocate_previous;
+        record_linked[r] <= allocate_bypass;
         record_link[r] <= link_record;
         record_states[r] <= new_states;
         record_bitmap[r] <= new_bitmap;
@@ -308,6 +369,12 @@ module rpe_context #(
           record_bitmap[r] <= content_end_bitmap;
         end else if (record_linked[r] && !bitmap_ready[r] && content_end && content_end_record == record_link[r]) begin
           record_bitmap[r] <= content_end_bitmap;
+        end
+        if (context_clear && record_fresh[r]) begin
+          record_continues[r] <= 1'b0;
+          record_linked[r] <= 1'b0;
+          record_states[r] <= '0;
+          record_bitmap[r] <= '0;
         end
       end
     end

@@ -20,6 +20,7 @@ module rpe_header_match #(
   input  logic         record_flags_valid,
   input  logic [7:0]   record_flags,
   output logic [3:0]   header_waiting,
+  output logic [3:0]   header_spare,
 
   input  logic [31:0]  prefix_value [8],
   input  logic [5:0]   prefix_length [8],
@@ -67,7 +68,7 @@ module rpe_header_match #(
     end
   end
 
-  // one waiting packet per engine
+  // two waiting packets per engine, the spare behind the one in line
   typedef struct packed {
     logic [7:0] tag;
     logic [7:0] flow;
@@ -83,39 +84,62 @@ module rpe_header_match #(
     logic [7:0] dport_hit;
   } packet_t;
 
-  packet_t waiting [4];
+  packet_t    waiting [4];
+  packet_t    spare [4];
+  packet_t    arriving;
+  logic [3:0] taken;
+  logic [3:0] arrival;
+  logic [3:0] to_waiting;
+  logic [3:0] to_spare;
+  logic [3:0] promote;
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      waiting[record_engine] <= '{tag: record_tag, flow: record_flow, zone: record_zone, ipv4: record_ipv4,
-                                  proto: record_proto, ports: record_ports, flags_valid: record_flags_valid,
-                                  flags: record_flags, src_hit: src_hit, dst_hit: dst_hit, sport_hit: sport_hit,
-                                  dport_hit: dport_hit};
+  assign arriving = '{tag: record_tag, flow: record_flow, zone: record_zone, ipv4: record_ipv4, proto: record_proto,
+                      ports: record_ports, flags_valid: record_flags_valid, flags: record_flags, src_hit: src_hit,
+                      dst_hit: dst_hit, sport_hit: sport_hit, dport_hit: dport_hit};
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      arrival[e] = record_valid && (record_engine == 2'(e));
+      promote[e] = taken[e] && header_spare[e];
+      to_waiting[e] = arrival[e] && (!header_waiting[e] || (taken[e] && !header_spare[e]));
+      to_spare[e] = arrival[e] && header_waiting[e] && (!taken[e] || header_spare[e]);
     end
   end
 
-  // ingress sends no header of an engine whose packet still waits here
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (promote[e]) begin
+        waiting[e] <= spare[e];
+      end else if (to_waiting[e]) begin
+        waiting[e] <= arriving;
+      end
+      if (to_spare[e]) begin
+        spare[e] <= arriving;
+      end
+    end
+  end
+
+  // ingress sends no header of an engine whose two places are taken
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!record_valid || !header_waiting[record_engine]);
+      assert (!record_valid || !header_spare[record_engine] || taken[record_engine]);
     end
   end
 
-  // arrival order, one bit per pair of engines, set while the lower engine of the pair came first
+  // order of the packets in line, one bit per pair of engines, set while the lower engine of the pair came
+  // first. a spare that moves up counts as arriving then, so it can go after a later packet of another engine
   localparam int PAIR [4][4] = '{'{0, 0, 1, 2}, '{0, 0, 3, 4}, '{1, 3, 0, 5}, '{2, 4, 5, 0}};
 
   logic [5:0] lower_first;
 
   always_ff @(posedge clk) begin
-    if (record_valid) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
-          if (record_engine == 2'(i)) begin
-            lower_first[PAIR[i][j]] <= 1'b0;
-          end
-          if (record_engine == 2'(j)) begin
-            lower_first[PAIR[i][j]] <= 1'b1;
-          end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (to_waiting[i] || promote[i]) begin
+          lower_first[PAIR[i][j]] <= 1'b0;
+        end
+        if (to_waiting[j] || promote[j]) begin
+          lower_first[PAIR[i][j]] <= 1'b1;
         end
       end
     end
@@ -162,7 +186,6 @@ module rpe_header_match #(
   logic [1:0] current_engine;
   logic       issue;
   logic       load;
-  logic [3:0] taken;
   logic       alert_room;
   logic       check_valid;
   logic       result_valid;
@@ -181,8 +204,12 @@ module rpe_header_match #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_waiting <= 4'b0000;
+      header_spare <= 4'b0000;
     end else begin
-      header_waiting <= (header_waiting & ~taken) | ({3'd0, record_valid} << record_engine);
+      for (int e = 0; e < 4; e++) begin
+        header_waiting[e] <= (header_waiting[e] && (!taken[e] || header_spare[e])) || arrival[e];
+        header_spare[e] <= (header_spare[e] && !taken[e]) || to_spare[e];
+      end
     end
   end
 

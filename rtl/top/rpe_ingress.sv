@@ -8,7 +8,7 @@ module rpe_ingress #(
   input  logic [127:0] s_axis_tdata,
   input  logic [15:0]  s_axis_tkeep,
   input  logic         s_axis_tlast,
-  input  logic [12:0]  s_axis_tuser,
+  input  logic [13:0]  s_axis_tuser,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   output logic [3:0]   s_axis_engine_ready,
@@ -28,6 +28,7 @@ module rpe_ingress #(
   input  logic [3:0]   steer_release,
   input  logic [3:0]   header_done,
   input  logic [3:0]   header_waiting,
+  input  logic [3:0]   header_spare,
 
   output logic [3:0]   discard,
   output logic         packet_taken,
@@ -41,14 +42,14 @@ module rpe_ingress #(
   logic [127:0] port_data;
   logic [15:0]  port_keep;
   logic         port_last;
-  logic [12:0]  port_user;
+  logic [13:0]  port_user;
   logic [3:0]   port_index;
 
   logic         skid_valid;
   logic [127:0] skid_data;
   logic [15:0]  skid_keep;
   logic         skid_last;
-  logic [12:0]  skid_user;
+  logic [13:0]  skid_user;
   logic [3:0]   skid_index;
 
   logic [3:0]            next_index [4];
@@ -82,13 +83,13 @@ module rpe_ingress #(
 
   assign port_engine = port_user[1:0];
   assign port_first = (port_index == 4'd0);
-  assign port_discard = discard[port_engine];
+  assign port_discard = discard[port_engine] && !port_user[13];
 
-  // a beat that may finish its header needs its engine's place in the matcher free, with no other
-  // header of that engine on its way there
+  // a beat that may finish its header needs one of its engine's two places in the matcher, counting the
+  // headers of that engine on their way there. every such beat counts, though a packet records only once
   logic [3:0] header_parsing;
   logic [3:0] header_parsed;
-  logic [3:0] header_held;
+  logic [2:0] header_count [4];
 
   // the parser's flag is read only once no earlier beat of the engine is still ahead of it in the parser
   assign port_may_record = !port_index[3]
@@ -100,13 +101,20 @@ module rpe_ingress #(
       header_parsing <= 4'b0000;
       header_parsed <= 4'b0000;
     end else begin
-      header_parsing <= {3'd0, admit && port_may_record} << port_engine;
+      for (int e = 0; e < 4; e++) begin
+        header_parsing[e] <= admit && port_may_record && (port_engine == 2'(e));
+      end
       header_parsed <= header_parsing;
     end
   end
 
-  assign header_held = header_waiting | header_parsing | header_parsed;
-  assign header_room = !header_held[port_engine];
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      header_count[e] = 3'(header_waiting[e]) + 3'(header_spare[e]) + 3'(header_parsing[e]) + 3'(header_parsed[e]);
+    end
+  end
+
+  assign header_room = header_count[port_engine] < 3'd2;
 
   assign admit = port_valid && !port_discard && (queued[port_engine] < COUNT_BITS'(QUEUE_DEPTH))
                  && (!port_may_record || header_room);
@@ -179,11 +187,11 @@ module rpe_ingress #(
     end
   end
 
-  // discard after reset
+  // discard after reset, up to the first beat with packet_start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 4'b1111;
-    end else if (drop && port_last) begin
+    end else if (port_valid && port_user[13]) begin
       discard[port_engine] <= 1'b0;
     end
   end
@@ -264,8 +272,8 @@ module rpe_ingress #(
   end
 
   // engine ready
-  // every count here is taken before the releases of this edge and without the beat arriving at it, so
-  // the flag errs on the safe side by a cycle; only the engine of that beat is read from the port
+  // a raised flag keeps room for a beat at each of the next two edges, because the upstream may read it
+  // through a register. counts are taken before the releases of this edge, so the flag errs late by a cycle
   logic [3:0] engine_ready_next;
 
   always_comb begin
@@ -276,26 +284,33 @@ module rpe_ingress #(
       logic       done;
       logic       may_with;
       logic       may_without;
-      logic       header_clear;
+      logic [3:0] headers;
+      logic       headers_with;
+      logic       headers_without;
 
       held = 4'(queued[e]) + 4'(port_valid && (port_engine == 2'(e)))
              + 4'(skid_valid && (skid_user[1:0] == 2'(e)));
-      room_without = held < 4'(QUEUE_DEPTH);
-      room_with = (held + 4'd1) < 4'(QUEUE_DEPTH);
+      room_without = (held + 4'd2) <= 4'(QUEUE_DEPTH);
+      room_with = (held + 4'd3) <= 4'(QUEUE_DEPTH);
 
       // the open packet of the engine has its header, with no first beat of the engine held back
       done = header_done[e] && !header_parsing[e] && !(port_valid && (port_engine == 2'(e)) && port_first)
              && !(skid_valid && (skid_user[1:0] == 2'(e)) && (skid_index == 4'd0));
       may_without = (next_index[e] < 4'd8) && ((next_index[e] == 4'd0) || !done);
-      may_with = s_axis_tlast || ((next_index[e] < 4'd7) && ((next_index[e] == 4'd0) || !done));
-      header_clear = !header_held[e] && !(port_valid && (port_engine == 2'(e)) && port_may_record)
-                     && !(skid_valid && (skid_user[1:0] == 2'(e)) && !skid_index[3] && !done)
-                     && !(incoming_engine[e] && may_without);
+      may_with = (next_index[e] < 4'd7) && ((next_index[e] == 4'd0) || !done);
+
+      // headers held or on their way, the beat at next_index and the one behind it, which may start a packet.
+      // an arriving beat adds one more, which starts a packet if the arriving beat ends one
+      headers = 4'(header_count[e]) + 4'(port_valid && (port_engine == 2'(e)) && port_may_record)
+                + 4'(skid_valid && (skid_user[1:0] == 2'(e)) && !skid_index[3] && !done)
+                + 4'(may_without) + 4'd1;
+      headers_without = headers <= 4'd2;
+      headers_with = (headers + 4'((s_axis_tlast || may_with))) <= 4'd2;
 
       if (incoming_engine[e]) begin
-        engine_ready_next[e] = ready_next && room_with && (!may_with || header_clear);
+        engine_ready_next[e] = ready_next && room_with && headers_with;
       end else begin
-        engine_ready_next[e] = ready_next && room_without && (!may_without || header_clear);
+        engine_ready_next[e] = ready_next && room_without && headers_without;
       end
     end
   end
@@ -305,6 +320,37 @@ module rpe_ingress #(
       s_axis_engine_ready <= 4'b0000;
     end else begin
       s_axis_engine_ready <= engine_ready_next;
+    end
+  end
+
+  // beats sent while their flag was high in one of the two cycles before their edge
+  logic [3:0] engine_ready_last;
+  logic       incoming_promised;
+  logic       skid_promised;
+  logic       port_promised;
+
+  assign incoming_promised = incoming
+                             && (s_axis_engine_ready[s_axis_tuser[1:0]] || engine_ready_last[s_axis_tuser[1:0]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_ready_last <= 4'b0000;
+      skid_promised <= 1'b0;
+      port_promised <= 1'b0;
+    end else begin
+      engine_ready_last <= s_axis_engine_ready;
+      if (port_free) begin
+        port_promised <= skid_valid ? skid_promised : incoming_promised;
+        skid_promised <= 1'b0;
+      end else if (incoming) begin
+        skid_promised <= incoming_promised;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(port_valid && port_promised) || admit || drop);
     end
   end
 

@@ -8,7 +8,7 @@ module rpe_top (
   input  logic [127:0] s_axis_tdata,
   input  logic [15:0]  s_axis_tkeep,
   input  logic         s_axis_tlast,
-  input  logic [12:0]  s_axis_tuser,
+  input  logic [13:0]  s_axis_tuser,
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
   output logic [3:0]   s_axis_engine_ready,
@@ -135,6 +135,7 @@ module rpe_top (
   logic [3:0]   steer_release;
   logic [3:0]   header_done;
   logic [3:0]   header_waiting;
+  logic [3:0]   header_spare;
   logic [3:0]   ingress_busy;
 
   logic         record_valid;
@@ -179,6 +180,7 @@ module rpe_top (
     .steer_release       (steer_release),
     .header_done         (header_done),
     .header_waiting      (header_waiting),
+    .header_spare        (header_spare),
     .discard             (discard),
     .packet_taken        (packet_taken),
     .busy                (ingress_busy)
@@ -324,6 +326,7 @@ module rpe_top (
     .record_flags_valid (record_flags_valid),
     .record_flags       (record_flags),
     .header_waiting     (header_waiting),
+    .header_spare       (header_spare),
     .prefix_value       (prefix_value),
     .prefix_length      (prefix_length),
     .range_low          (range_low),
