@@ -128,7 +128,7 @@ A second reading of the plan against the requirements gave five more cases. Noth
      - A packet of flow F is in the engine with a partial match in its bitmap when software clears the contexts after a DFA reload. At its end the packet saves and makes its row valid again, so F's next packet starts from states and bitmap bits of the old rule set and can fire a rule on half a match.
      - serious
      - At a context clear every packet that has taken its states is marked. A marked packet leaves its row invalid, and a successor that would take its states by bypass starts from state 0 with an empty bitmap.
-     - bench test=table_load
+     - bench test=flow_context, bench test=accept_burst
    * - 18
      - An upstream that decides on a registered copy of ``s_axis_engine_ready`` sends a second beat for engine 0 after the flag has fallen. With steering holding one beat per engine, that beat waits in the shared ingress register and every other engine waits behind it.
      - moderate

@@ -526,7 +526,7 @@ Where requests meet
    * - a flow whose row was not saved since a core reset or a context clear
      - the packet starts from state 0 with an empty bitmap
    * - a context clear while packets are in the engine
-     - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; a packet that has not started and still waits for its states by the bypass has not taken them, so it also starts from state 0 with an empty bitmap, and its own row is saved normally; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved
+     - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; a packet that has not started and still waits for its states by the bypass has not taken them, so it also starts from state 0 with an empty bitmap, and its own row is saved normally; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved, or hands its final states and bitmap on by the bypass; a packet that a clear has set to start from state 0 has taken its states at that clear, so a second clear before it starts marks it
    * - a core reset in mid-packet
      - each engine discards its beats until the next beat with ``packet_start``, which is processed
    * - an AXI4-Lite access in the first cycle after a reset ends

@@ -379,7 +379,7 @@ Hold uncertainty is 8 ps on all three clocks. Setup is timed at SS, 0.63 V and 1
 
 ``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Each is asynchronous at its pin and passes a two-flop synchronizer in its own domain, whose output is the domain's synchronous reset. The path from each reset pin to its synchronizer is bounded at 1.25 ns. Because ASAP7 has no scan flop with an asynchronous reset, all registers outside the synchronizers reset synchronously. The pass-through has no reset, because its 544 bits are data whose validity is carried inside the bus.
 
-A core reset closes ingress and every port behind it, clears the row-valid vectors, and makes each engine discard its beats through its next ``tlast``, since the upstream is not reset and may be mid-packet. Ingress stays closed until software sets ``CTRL.enable``, because the memories are not cleared and hold random content at power-up. An AXI4-Lite reset alone resets only the front end. What each reset does alone and together, and the cycles it takes, are given in the interface specification (Resets).
+A core reset closes ingress and every port behind it, clears the row-valid vectors, and makes each engine discard its beats until a beat with ``packet_start``, since the upstream is not reset and may be mid-packet. That beat starts a packet that is processed normally. Ingress stays closed until software sets ``CTRL.enable``, because the memories are not cleared and hold random content at power-up. An AXI4-Lite reset alone resets only the front end. What each reset does alone and together, and the cycles it takes, are given in the interface specification (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +532,7 @@ This specification and a SystemVerilog reference model come before the RTL. The 
    * - ``+test=workload``
      - Four interleaved flows, one per engine, without pause. 1,500-byte and mixed packets with zero runs and repeated strings in the payload, then a 64-byte phase. Gives both rate figures and the activity for power.
    * - ``+test=core_reset``
-     - A core reset alone in mid-packet during traffic, with an AXI4-Lite access and an ingress beat in the first cycle after it ends. The discard through each engine's next ``tlast``.
+     - A core reset alone in mid-packet during traffic, with an AXI4-Lite access and an ingress beat in the first cycle after it ends. The discard until each engine's next ``packet_start``, and the first whole packet of each engine after power-up and after a reset between packets, which must be inspected.
    * - ``+test=lite_reset``
      - An AXI4-Lite reset alone in mid-transaction while traffic runs, with an access in the first cycle after it ends. A core reset while an AXI4-Lite access is in flight.
    * - ``+test=table_load``
@@ -562,7 +562,7 @@ The workload run prints two figures, ``FIGURE scan_bytes_per_cycle X`` and ``FIG
      - the change of ``SNAP_BYTES`` divided by the change of ``SNAP_CYCLES`` between two snapshots at least 10,000 cycles apart, while the bench offers four interleaved flows, one per engine, without pause
      - at least 4.0
    * - ``decision_cycles``
-     - the change of ``SNAP_CYCLES`` divided by the change of ``SNAP_DECISIONS`` between two snapshots taken while 64-byte packets wait at ingress throughout
+     - the change of ``SNAP_CYCLES`` divided by the change of ``SNAP_DECISIONS`` between two snapshots taken while 64-byte packets wait at ingress throughout, each snapshot following a header decision by the same number of cycles
      - at most 16.0
 
 All cycles of the window count, whether or not each engine holds input. The project's own checks cover what sign-off does not:

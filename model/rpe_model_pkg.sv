@@ -89,6 +89,7 @@ package rpe_model_pkg;
     bit        keep_holes;
     bit [7:0]  tag;
     bit        discard;
+    bit        hold_model;
     string     name;
 
     function int engine();
@@ -191,6 +192,15 @@ package rpe_model_pkg;
       context_known[engine][row] = 0;
     endfunction
 
+    // The model runs a packet whole when its first beat is taken, so it has saved every row before a
+    // clear that comes later. The bench clears only while each packet of the engine that the model has
+    // run has already taken its states in the engine, and holds back from the model any packet that has
+    // not. A packet run before the clear leaves its row invalid, as here, and packets run after it find
+    // their rows invalid until one of their own flow saves.
+    function void context_clear(int engine);
+      foreach (row_valid[engine][r]) row_valid[engine][r] = 0;
+    endfunction
+
     function void fault(string text);
       faults.push_back(text);
     endfunction
@@ -259,7 +269,7 @@ package rpe_model_pkg;
       word = offset[3:2];
       if (table_number == TABLE_CONTROL) begin
         if (row == 0 && word == 0)
-          foreach (row_valid[e][r]) row_valid[e][r] = 0;
+          context_clear(e);
         return;
       end
       if (table_number > TABLE_RULE || table_number == TABLE_CONTEXT || table_number >= GROUPS && table_number < 8)

@@ -30,7 +30,7 @@ module rpe_tb;
   logic [127:0] s_axis_tdata = 0;
   logic [15:0] s_axis_tkeep = 0;
   logic s_axis_tlast = 0;
-  logic [12:0] s_axis_tuser = 0;
+  logic [13:0] s_axis_tuser = 0;
   logic s_axis_tvalid = 0;
   logic s_axis_tready;
   logic [3:0] s_axis_engine_ready;
@@ -168,10 +168,12 @@ module rpe_tb;
   rpe_packet_fifo packet_queue[4];
   rpe_packet current_packet[4];
   int beat_index[4];
-  bit discard_pending[4];
   bit hold_engine[4];
   bit ignore_engine_ready = 0;
+  bit registered_ready_mode = 0;
+  logic [3:0] engine_ready_registered = 0;
   int next_engine = 0;
+  int last_engine = -1;
   int presented_engine = -1;
   bit beat_transfer = 0;
   longint ingress_payload_bytes[4];
@@ -180,15 +182,19 @@ module rpe_tb;
   // scoreboard
   rpe_alert_fifo expect_content[4];
   rpe_alert_fifo expect_header[4];
+  longint content_predicted[4] = '{0, 0, 0, 0};
+
+  // kept outside run_model, which the ingress driver calls from a block that runs every cycle
+  bit [63:0] header_alerts[$];
+  bit [63:0] content_alerts[$];
 
   function automatic void run_model(rpe_packet packet);
-    bit [63:0] header_alerts[$];
-    bit [63:0] content_alerts[$];
     int e;
     e = packet.engine();
     model.run_packet(packet, header_alerts, content_alerts);
     foreach (header_alerts[i]) expect_header[e].push(header_alerts[i]);
     foreach (content_alerts[i]) expect_content[e].push(content_alerts[i]);
+    content_predicted[e] += content_alerts.size();
     while (model.faults.size() > 0)
     begin
       fail($sformatf("bench tables: %s", model.faults[0]));
@@ -206,22 +212,33 @@ module rpe_tb;
     return last > first ? last - first : 0;
   endfunction
 
+  // from a packet marked hold_model on, the model runs packets only when the bench releases them, so that
+  // a context clear can come between their first beats and the start of their scan
+  bit model_hold = 0;
+  rpe_packet_fifo held_packets = new();
+
+  function automatic void release_model();
+    model_hold = 0;
+    while (held_packets.size() > 0)
+      run_model(held_packets.take());
+  endfunction
+
   function automatic void beat_taken(int e);
     rpe_packet packet;
     packet = current_packet[e];
     beats_taken++;
-    if (beat_index[e] == 0) begin
-      if (discard_pending[e])
-        packet.discard = 1;
-      if (!packet.discard)
+    if (beat_index[e] == 0 && !packet.discard) begin
+      if (packet.hold_model)
+        model_hold = 1;
+      if (model_hold)
+        held_packets.push(packet);
+      else
         run_model(packet);
     end
     if (!packet.discard)
       ingress_payload_bytes[e] += payload_in_beat(packet, beat_index[e]);
     beat_index[e]++;
     if (beat_index[e] == packet.beats()) begin
-      if (discard_pending[e])
-        discard_pending[e] = 0;
       current_packet[e] = null;
       beat_index[e] = 0;
     end
@@ -231,15 +248,15 @@ module rpe_tb;
     rpe_packet packet;
     int k;
     int count;
-    bit [12:0] user;
+    bit [13:0] user;
     packet = current_packet[e];
     k = beat_index[e];
     for (int i = 0; i < 16; i++)
       s_axis_tdata[8*i +: 8] = 16 * k + i < packet.data.size() ? packet.data[16 * k + i] : 8'($urandom());
-    user = {packet.flow_start, packet.zone, packet.flow};
-    // only the first beat's tuser counts, so later beats carry noise outside the engine bits
+    user = {1'b1, packet.flow_start, packet.zone, packet.flow};
+    // only the first beat's tuser counts, so later beats carry noise outside packet_start and the engine bits
     if (k > 0)
-      user = {1'($urandom()), 2'($urandom()), 8'($urandom()), packet.flow[1:0]};
+      user = {1'b0, 1'($urandom()), 2'($urandom()), 8'($urandom()), packet.flow[1:0]};
     s_axis_tuser = user;
     s_axis_tlast = k == packet.beats() - 1;
     if (s_axis_tlast) begin
@@ -263,20 +280,55 @@ module rpe_tb;
       current_packet[e] = packet_queue[e].take();
       beat_index[e] = 0;
     end
-    return ignore_engine_ready || s_axis_engine_ready[e] === 1'b1;
+    if (ignore_engine_ready)
+      return 1;
+    if (registered_ready_mode)
+      return engine_ready_registered[e] === 1'b1;
+    return s_axis_engine_ready[e] === 1'b1;
   endfunction
 
+  // an upstream that sees engine_ready through one register stays on one engine while its copy is high
   function automatic void choose_beat();
     int e;
+    if (registered_ready_mode && last_engine >= 0 && beat_ready(last_engine)) begin
+      present_beat(last_engine);
+      return;
+    end
     for (int i = 0; i < 4; i++) begin
       e = (next_engine + i) % 4;
       if (beat_ready(e)) begin
         present_beat(e);
         next_engine = (e + 1) % 4;
+        last_engine = e;
         ignore_engine_ready = 0;
         return;
       end
     end
+    last_engine = -1;
+  endfunction
+
+  always @(posedge clk)
+    engine_ready_registered <= s_axis_engine_ready;
+
+  // such an upstream must never meet tready low, so no engine waits behind another
+  longint registered_ready_beats = 0;
+  int run_engine = -1;
+  int run_length = 0;
+  int longest_run = 0;
+
+  function automatic void check_registered_ready();
+    if (!s_axis_tvalid) begin
+      run_engine = -1;
+      return;
+    end
+    if (s_axis_tready !== 1'b1)
+      fail($sformatf("tready low for a beat of engine %0d sent while its registered engine_ready was high",
+                     presented_engine));
+    registered_ready_beats++;
+    run_length = presented_engine == run_engine ? run_length + 1 : 1;
+    run_engine = presented_engine;
+    if (run_length > longest_run)
+      longest_run = run_length;
   endfunction
 
   always @(negedge clk) begin
@@ -288,6 +340,8 @@ module rpe_tb;
     if (!s_axis_tvalid)
       choose_beat();
     beat_transfer = s_axis_tvalid && s_axis_tready === 1'b1;
+    if (registered_ready_mode && rst_n === 1'b1 && enable_requested)
+      check_registered_ready();
   end
 
   function automatic bit ingress_idle();
@@ -303,22 +357,17 @@ module rpe_tb;
     packet_queue[packet.engine()].push(packet);
   endfunction
 
-  // the upstream is not reset: it resumes where it was, or sends one beat with tlast per engine
+  // the upstream is not reset: it finishes the packet it was in, whose rest is discarded, and then starts afresh
   function automatic void core_reset_released();
-    rpe_packet dummy;
     for (int e = 0; e < 4; e++) begin
       expect_content[e].clear();
       expect_header[e].clear();
-      discard_pending[e] = 1;
       packet_queue[e].clear();
-      if (current_packet[e] != null && (beat_index[e] > 0 || presented_engine == e))
+      if (current_packet[e] != null && beat_index[e] > 0)
         current_packet[e].discard = 1;
-      else begin
+      else if (presented_engine != e) begin
         current_packet[e] = null;
         beat_index[e] = 0;
-        dummy = make_packet(flow_of(e, 255), 0, 0, random_bytes(1 + $urandom_range(15)));
-        dummy.name = "discard";
-        packet_queue[e].push(dummy);
       end
     end
     model.core_reset();
@@ -338,6 +387,8 @@ module rpe_tb;
   bit alert_held = 0;
   bit [63:0] held_data;
   longint last_alert_cycle = 0;
+  longint header_alerts_seen = 0;
+  event header_alert_event;
 
   function automatic void check_alert(bit [63:0] record);
     rpe_alert_fifo expected;
@@ -345,6 +396,10 @@ module rpe_tb;
     string source;
     alerts_since_reset++;
     last_alert_cycle = cycle;
+    if (record[8]) begin
+      header_alerts_seen++;
+      -> header_alert_event;
+    end
     if ($isunknown(record)) begin
       fail($sformatf("alert with unknown bits %h", record));
       return;
@@ -389,7 +444,8 @@ module rpe_tb;
         m_axis_tready = ready_phase >= ready_low_cycles;
       end
     endcase
-    alert_transfer = m_axis_tvalid === 1'b1 && m_axis_tready;
+    // nothing on m_axis counts while rst_n is low, since the outputs hold their start values until the reset acts
+    alert_transfer = rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready;
     alert_data = m_axis_tdata;
     alert_held = m_axis_tvalid === 1'b1 && !m_axis_tready;
     held_data = m_axis_tdata;
@@ -683,9 +739,11 @@ module rpe_tb;
     end
   endtask
 
-  task automatic load_engine_tables(rpe_tables t, int window);
+  // a reload over known tables leaves out the byte-class rows that do not change
+  task automatic load_engine_tables(rpe_tables t, int window, rpe_tables previous = null);
     for (int b = 0; b < 256; b++)
-      write_register(engine_address(window, TABLE_CLASS, b, 0), t.class_map[b]);
+      if (previous == null || previous.class_map[b] != t.class_map[b])
+        write_register(engine_address(window, TABLE_CLASS, b, 0), t.class_map[b]);
     for (int g = 0; g < GROUPS; g++) begin
       foreach (t.bank_rows[g][row]) begin
         write_register(engine_address(window, g, row, 0), t.bank_rows[g][row][31:0]);
@@ -726,20 +784,24 @@ module rpe_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic wait_discard_done();
+  // STATUS.discard and STATUS.idle, with engines given as a mask
+  task automatic wait_status(int low_bit, bit [3:0] mask, bit [3:0] expected, string what, int tries = 200);
     bit [31:0] status;
-    for (int tries = 0; tries < 200; tries++) begin
+    for (int n = 0; n < tries; n++) begin
       read_register(ADDRESS_STATUS, status);
-      if (status[3:0] == 0)
+      if ((status[low_bit +: 4] & mask) == (expected & mask))
         return;
       wait_cycles(20);
     end
-    fail($sformatf("STATUS.discard still %h", status));
+    fail($sformatf("STATUS %h: %s never reached %b for engines %b", status, what, expected, mask));
+  endtask
+
+  task automatic wait_idle(bit [3:0] mask = 4'hf);
+    wait_status(4, mask, 4'hf, "idle");
   endtask
 
   task automatic open_ingress();
     write_register(ADDRESS_CTRL, 1);
-    wait_discard_done();
   endtask
 
   task automatic power_up();
@@ -812,7 +874,7 @@ module rpe_tb;
       if (!settled)
         wait_cycles(50);
     end
-    wait_cycles(200);
+    wait_cycles(100);
     take_snapshot(s);
     if (s.alerts != 32'(alerts_since_reset))
       fail($sformatf("SNAP_ALERTS %0d, alerts seen %0d", s.alerts, alerts_since_reset));
@@ -853,7 +915,8 @@ module rpe_tb;
 
   // pass-through: pt_out at each falling pt_clk edge is what was driven two cycles earlier
 
-  bit [543:0] pt_sent[$];
+  bit [543:0] pt_sent[3];
+  longint pt_driven = 0;
   longint pt_checked = 0;
 
   function automatic bit [543:0] random_bus();
@@ -864,16 +927,15 @@ module rpe_tb;
   endfunction
 
   always @(negedge pt_clk) begin
-    if (pt_sent.size() >= 2) begin
-      if (pt_out !== pt_sent[pt_sent.size() - 2])
+    if (pt_driven >= 2) begin
+      if (pt_out !== pt_sent[(pt_driven - 2) % 3])
         fail("pt_out is not pt_in of two pt_clk cycles before");
       else
         pt_checked++;
     end
     pt_in = random_bus();
-    pt_sent.push_back(pt_in);
-    if (pt_sent.size() > 3)
-      pt_sent.delete(0);
+    pt_sent[pt_driven % 3] = pt_in;
+    pt_driven++;
   end
 
   `include "rpe_tb_tests.svh"

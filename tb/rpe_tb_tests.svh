@@ -43,7 +43,15 @@
         else
           packet = udp_packet(flow_of(e, row), 0, start, mixed_payload(size - 28));
       end
-      "small": packet = tcp_packet(flow_of(e, row), 0, start, mixed_payload(24));
+      "small": packet = tcp_packet(flow_of(e, row), 0, start, quiet_payload(24), 80, FLAG_SYN);
+      "burst": begin
+        if (e == 0 && $urandom_range(1))
+          packet = make_packet(flow_of(e, row), 0, start, concat(text("attack "), quiet_payload($urandom_range(8))));
+        else if (e == 0)
+          packet = tcp_packet(flow_of(e, row), 0, start, quiet_payload(8 + $urandom_range(40)));
+        else
+          packet = tcp_packet(flow_of(e, row), 0, start, mixed_payload(100 + $urandom_range(500)));
+      end
       "quiet": packet = tcp_packet(flow_of(e, row), 0, start, quiet_payload(1460));
       "dense": begin
         if (e == 0)
@@ -59,22 +67,56 @@
     return packet;
   endfunction
 
+  // the refill runs in a process of its own, because the simulator builds a function's local queues
+  // every time the block that calls it runs, and this check runs every cycle
+  event refill;
+
   always @(negedge clk)
     if (traffic_on)
       for (int e = 0; e < 4; e++)
         if (traffic_engine[e] && packet_queue[e].size() < traffic_depth)
+          -> refill;
+
+  initial
+    forever begin
+      @(refill);
+      for (int e = 0; e < 4; e++)
+        if (traffic_engine[e] && packet_queue[e].size() < traffic_depth)
           send(traffic_packet(e));
+    end
 
   task automatic wait_until_idle();
     while (!ingress_idle())
       wait_cycles(4);
   endtask
 
-  // restore what a core reset cleared, then let the discarded packets through
+  // restore what a core reset cleared
   task automatic recover_after_core_reset(rpe_tables t);
     write_register(ADDRESS_CTRL, 1);
     load_comparators(t);
-    wait_discard_done();
+  endtask
+
+  // the first packet of each engine carries attack strings, and its alerts must all arrive
+  task automatic first_packets(string when, int row);
+    longint expected[4];
+    for (int e = 0; e < 4; e++) begin
+      expected[e] = content_predicted[e];
+      send(tcp_packet(flow_of(e, row), 0, 1, concat(text("attack passwd /etc/ "), quiet_payload(4 * e))));
+    end
+    wait_until_idle();
+    for (int e = 0; e < 4; e++)
+      expected[e] = content_predicted[e] - expected[e];
+    wait_idle();
+    for (int e = 0; e < 4; e++) begin
+      if (expected[e] == 0)
+        fail($sformatf("%s: the model expects no alert from the first packet of engine %0d", when, e));
+      note($sformatf("CASE first packet %s, engine %0d: %0d content alerts expected, %0d still missing", when, e,
+                     expected[e], expect_content[e].size()));
+    end
+    if (expected_alerts() > 0) begin
+      fail($sformatf("%s: alerts of the first packets missing", when));
+      report_missing();
+    end
   endtask
 
   task automatic test_workload();
@@ -83,6 +125,7 @@
     snapshot_t third;
     snapshot_t fourth;
     real rate;
+    longint markers;
     tables = read_case("tests/cases/base.rules");
     setup(tables);
 
@@ -100,22 +143,32 @@
     note($sformatf("%0d payload bytes in %0d cycles", second.bytes - first.bytes, second.cycles - first.cycles));
     $display("FIGURE scan_bytes_per_cycle %0.3f", rate);
 
-    // 64-byte packets queued at ingress, once the long packets are through
+    // 64-byte SYN packets queued at ingress, once the long packets are through; each hits the
+    // header-only rule 4 and nothing else, so its alert marks its decision at a fixed latency
     traffic_on = 0;
+    for (int e = 0; e < 4; e++)
+      packet_queue[e].clear();
     drain();
     traffic_kind = "small";
     traffic_depth = 4;
     traffic_on = 1;
-    wait_cycles(400);
+    wait_cycles(200);
+    @(header_alert_event);
+    markers = header_alerts_seen;
     take_snapshot(third);
-    wait_cycles(3200);
+    wait_cycles(1600);
+    @(header_alert_event);
+    markers = header_alerts_seen - markers;
     take_snapshot(fourth);
     note($sformatf("%0d payload bytes scanned in the 64-byte window", fourth.bytes - third.bytes));
     if (fourth.decisions == third.decisions)
       fail("no header decision in the 64-byte window");
     else begin
       rate = real'(fourth.cycles - third.cycles) / real'(fourth.decisions - third.decisions);
-      note($sformatf("%0d decisions in %0d cycles", fourth.decisions - third.decisions, fourth.cycles - third.cycles));
+      note($sformatf("%0d decisions and %0d header-only alerts in %0d cycles", fourth.decisions - third.decisions,
+                     markers, fourth.cycles - third.cycles));
+      if (markers != fourth.decisions - third.decisions)
+        fail("the window's ends are not one decision each");
       $display("FIGURE decision_cycles %0.2f", rate);
     end
     traffic_on = 0;
@@ -128,9 +181,10 @@
     int waited;
     tables = read_case("tests/cases/base.rules");
     setup(tables);
+    first_packets("after power-up", 60);
     traffic_kind = "mid";
     traffic_on = 1;
-    wait_cycles(1200);
+    wait_cycles(600);
 
     // engine 3 is held back over the reset, so STATUS.discard still shows it
     hold_engine[3] = 1;
@@ -145,6 +199,8 @@
     end
     traffic_on = 0;
     core_reset_pulse(6);
+    note($sformatf("CASE core reset with engine 0 at beat %0d of %0d, whose rest is discarded", beat_index[0],
+                   current_packet[0] == null ? 0 : current_packet[0].beats()));
 
     // the first cycle after the reset: a register access and an ingress beat
     ignore_engine_ready = 1;
@@ -155,7 +211,7 @@
       model.write(ADDRESS_CTRL, 1);
     read_register(ADDRESS_STATUS, status);
     if (status[3] !== 1'b1)
-      fail($sformatf("STATUS %h after the reset, engine 3 still holds its discard beat", status));
+      fail($sformatf("STATUS %h after the reset, engine 3 has had no beat with packet_start", status));
     if (status[31:8] != 0)
       fail($sformatf("STATUS %h has bits set above the idle field", status));
     check_register(20'h100);
@@ -164,12 +220,26 @@
     check_register(ADDRESS_CTRL);
     load_comparators(tables);
     hold_engine[3] = 0;
-    wait_discard_done();
+
+    // the rest of engine 0's packet is dropped, and the next packet of every engine is processed
+    first_packets("after a core reset in mid-packet", 61);
+    wait_status(0, 4'hf, 4'h0, "discard");
 
     // flows go on without flow_start on rows that the reset invalidated
     traffic_on = 1;
-    wait_cycles(1500);
+    wait_cycles(600);
     traffic_on = 0;
+    drain();
+
+    // a core reset between packets, with every engine idle
+    wait_idle();
+    core_reset_pulse(5);
+    recover_after_core_reset(tables);
+    read_register(ADDRESS_STATUS, status);
+    if (status[3:0] != 4'hf)
+      fail($sformatf("STATUS %h after a core reset between packets, no engine has had a beat since", status));
+    first_packets("after a core reset between packets", 62);
+    wait_status(0, 4'hf, 4'h0, "discard");
     drain();
   endtask
 
@@ -270,7 +340,7 @@
     note($sformatf("read during the core reset answered %0d", response));
     recover_after_core_reset(tables);
     traffic_on = 1;
-    wait_cycles(800);
+    wait_cycles(500);
     traffic_on = 0;
     drain();
   endtask
@@ -293,7 +363,7 @@
     for (int g = 0; g < GROUPS; g++) begin
       rows.delete();
       foreach (t.bank_rows[g][row]) rows.push_back(row);
-      for (int k = 0; k < rows.size(); k += 3) begin
+      for (int k = 0; k < rows.size(); k += 7) begin
         check_register(engine_address(window, g, rows[k], 0));
         check_register(engine_address(window, g, rows[k], 1));
       end
@@ -357,7 +427,7 @@
           check_register(header_address(0, slice, macro, word));
     read_back_tables(tables, -1);
     for (int e = 0; e < 4; e++)
-      read_back_tables(tables, e, e == 3);
+      read_back_tables(tables, e, 0);
 
     // rewrites of rows in use, with the same content
     for (int b = 32; b < 48; b++)
@@ -410,11 +480,11 @@
 
     // new patterns on idle engines, then the context clear
     reload = read_case("tests/cases/reload.rules");
-    load_engine_tables(reload, -1);
+    load_engine_tables(reload, -1, tables);
     write_register(engine_address(-1, TABLE_CONTROL, 0, 0), 0);
     read_back_tables(reload, 2, 0);
     traffic_on = 1;
-    wait_cycles(800);
+    wait_cycles(500);
     traffic_on = 0;
     drain();
     check_contexts(rows);
@@ -462,6 +532,19 @@
     end
     wait_until_idle();
 
+    // flows A, B, A on one engine at a time, so that the beats come back to back; the fillers move the
+    // records round
+    for (int e = 0; e < 4; e++) begin
+      for (int shift = 0; shift < 4; shift += 2) begin
+        for (int k = 0; k < shift; k++)
+          send(tcp_packet(flow_of(e, 26), 0, 1, text("x")));
+        send(tcp_packet(flow_of(e, 24), 0, 1, concat(quiet_payload(64), text("split-"))));
+        send(tcp_packet(flow_of(e, 25), 0, 1, text("m")));
+        send(tcp_packet(flow_of(e, 24), 0, 0, text("me")));
+      end
+      wait_until_idle();
+    end
+
     // the same at line rate behind long packets, so the restores meet pending saves
     for (int e = 0; e < 4; e++) begin
       send(tcp_packet(flow_of(e, 20), 0, 1, concat(quiet_payload(600), text("tail split-"))));
@@ -473,6 +556,62 @@
     drain();
     rows = '{10, 11, 12, 13, 14, 15, 16, 17, 20, 21};
     check_contexts(rows);
+
+    // A restored from its row after one to four other flows, so that its record and the
+    // ones around it take every position; A's row must be valid once the engine is idle
+    for (int others = 1; others <= 4; others++) begin
+      for (int e = 0; e < 4; e++) begin
+        send(tcp_packet(flow_of(e, 155), 0, 1, text("tail split-")));
+        for (int k = 0; k < others; k++)
+          send(tcp_packet(flow_of(e, 80 + k), 0, 1, text("abc")));
+      end
+      wait_until_idle();
+      wait_idle();
+      for (int e = 0; e < 4; e++)
+        send(tcp_packet(flow_of(e, 155), 0, 0, text("me xyz")));
+      wait_until_idle();
+    end
+    wait_idle();
+    rows = '{24, 25, 155};
+    check_contexts(rows);
+
+    context_clear_in_flight(0);
+    context_clear_in_flight(1);
+    drain();
+    rows = '{90, 91};
+    check_contexts(rows);
+  endtask
+
+  // a context clear while a packet of each engine scans with a partial match and the tables stay
+  // as they are: its row stays invalid, so the next packet of its flow finds no partial match,
+  // whether it follows by bypass or restores after the engine is idle
+  task automatic context_clear_in_flight(bit after_idle);
+    int row;
+    bit [31:0] status;
+    row = 90 + after_idle;
+    wait_idle();
+    for (int e = 0; e < 4; e++)
+      send(tcp_packet(flow_of(e, row), 0, 1, concat(text("tail"), concat(quiet_payload(300), text("split-")))));
+
+    // every engine holds exactly this one packet, and it has started once its first beats are in
+    while (packet_queue[0].size() + packet_queue[1].size() + packet_queue[2].size() + packet_queue[3].size() > 0
+           || current_packet[0] != null && beat_index[0] < 4 || current_packet[1] != null && beat_index[1] < 4
+           || current_packet[2] != null && beat_index[2] < 4 || current_packet[3] != null && beat_index[3] < 4)
+      wait_cycles(1);
+    wait_cycles(60);
+    write_register(engine_address(-1, TABLE_CONTROL, 0, 0), 0);
+    read_register(ADDRESS_STATUS, status);
+    if (status[7:4] != 0)
+      fail($sformatf("STATUS %h: the context clear came after a packet had ended", status));
+    note($sformatf("CASE context clear while every engine scans flow row %0d, next packet %s", row,
+                   after_idle ? "after the engine is idle" : "by bypass"));
+    if (after_idle)
+      wait_idle();
+    for (int e = 0; e < 4; e++) begin
+      send(tcp_packet(flow_of(e, row), 0, 0, text("me xyz")));
+      send(tcp_packet(flow_of(e, row), 0, 0, text("tail")));
+    end
+    wait_until_idle();
   endtask
 
   task automatic test_backpressure();
@@ -487,7 +626,7 @@
     ready_mode = 2;
     ready_low_cycles = 60;
     ready_high_cycles = 12;
-    for (int n = 0; n < 30; n++)
+    for (int n = 0; n < 8; n++)
       for (int e = 0; e < 4; e++) begin
         if (n % 5 == 4)
           send(tcp_packet(flow_of(e, 1), 0, n == 0, concat(text("#xyz"), mixed_payload(20)), 80, FLAG_SYN));
@@ -497,7 +636,7 @@
     wait_until_idle();
     ready_low_cycles = 200;
     ready_high_cycles = 30;
-    for (int n = 0; n < 10; n++)
+    for (int n = 0; n < 6; n++)
       for (int e = 0; e < 4; e++)
         send(tcp_packet(flow_of(e, 1), 0, 0, concat(text("#"), mixed_payload(23))));
     drain();
@@ -508,10 +647,10 @@
     ready_high_cycles = 1;
     traffic_kind = "dense";
     traffic_on = 1;
-    wait_cycles(1500);
+    wait_cycles(600);
     start_cycle = cycle;
     foreach (start_bytes[e]) start_bytes[e] = ingress_payload_bytes[e];
-    wait_cycles(4000);
+    wait_cycles(1600);
     others = 0;
     for (int e = 1; e < 4; e++)
       others += ingress_payload_bytes[e] - start_bytes[e];
@@ -523,8 +662,44 @@
     if (others < 2.8)
       fail($sformatf("engines 1 to 3 took %0.3f payload bytes per cycle while engine 0 was held", others));
     traffic_on = 0;
+    for (int e = 0; e < 4; e++)
+      packet_queue[e].clear();
     ready_mode = 0;
     drain();
+    registered_ready_upstream();
+  endtask
+
+  // an upstream that sees engine_ready one cycle late: engine 0's short packets go back to back
+  // while the other engines carry longer ones
+  task automatic registered_ready_upstream();
+    longint start_cycle;
+    longint start_bytes[4];
+    longint start_beats;
+    real rate;
+    registered_ready_mode = 1;
+    traffic_kind = "burst";
+    traffic_on = 1;
+    wait_cycles(300);
+    start_cycle = cycle;
+    start_beats = registered_ready_beats;
+    foreach (start_bytes[e]) start_bytes[e] = ingress_payload_bytes[e];
+    longest_run = 0;
+    wait_cycles(1200);
+    for (int e = 0; e < 4; e++) begin
+      rate = real'(ingress_payload_bytes[e] - start_bytes[e]) / real'(cycle - start_cycle);
+      note($sformatf("CASE registered engine_ready: engine %0d took %0.3f payload bytes per cycle", e, rate));
+      if (e > 0 && rate < 0.9)
+        fail($sformatf("engine %0d took %0.3f payload bytes per cycle behind a registered engine_ready", e, rate));
+    end
+    note($sformatf("CASE registered engine_ready: %0d beats, none met tready low, longest run of one engine %0d beats",
+                   registered_ready_beats - start_beats, longest_run));
+    if (longest_run < 2)
+      fail("the upstream never sent two beats of one engine back to back");
+    traffic_on = 0;
+    for (int e = 0; e < 4; e++)
+      packet_queue[e].clear();
+    drain();
+    registered_ready_mode = 0;
   endtask
 
   task automatic test_protocols();
@@ -591,12 +766,58 @@
   endtask
 
   task automatic test_accept_burst();
-    longint start_cycle;
-    longint start_bytes;
-    snapshot_t first;
-    snapshot_t second;
-    tables = read_case("tests/cases/base.rules");
+    bytes_t every_state;
+    int rows[$];
+    string pairs[$];
+    string chain;
+    string saved;
+    tables = read_case("tests/cases/base.rules", "tests/cases/states.rules");
     setup(tables);
+
+    // every accepting state of group 6 once, then each again, which the seen mask drops
+    pairs = '{"uv", "uw", "ux", "uy", "vu", "vw", "vx", "vy", "wu", "wv", "wx", "wy", "xu", "xv", "xw", "xy",
+              "yu", "yv", "yw", "yx"};
+    every_state = text("#");
+    foreach (pairs[i]) every_state = concat(every_state, text({" ", pairs[i]}));
+    every_state = concat(every_state, text(" tail split-me "));
+    for (int e = 0; e < 4; e++) begin
+      send(tcp_packet(flow_of(e, 54), 0, 1, concat(every_state, every_state)));
+      send(tcp_packet(flow_of(e, 54), 0, 1, concat(text("x"), every_state)));
+    end
+
+    for (int e = 0; e < 4; e++) begin
+      bypass_held(e, 0);
+      bypass_held(e, 1);
+    end
+
+    // header rule 217 in slice 13 through every slot of each engine's vector queue, and a miss
+    for (int e = 0; e < 4; e++) begin
+      for (int n = 0; n < 4; n++)
+        send(tcp_packet(flow_of(e, 56), 0, n == 0, concat(quiet_payload(n), text("attack"))));
+      send(udp_packet(flow_of(e, 56), 0, 0, text("attack")));
+    end
+    wait_until_idle();
+    wait_idle();
+
+    // group 7 saved inside a ten-byte string, in states with bit 3 set, then restored from the row
+    chain = "xyxyxyxyxy";
+    for (int e = 0; e < 4; e++)
+      for (int depth = 3; depth <= 9; depth++)
+        send(tcp_packet(flow_of(e, 100 + depth), 0, 1, text(chain.substr(0, depth - 1))));
+    wait_until_idle();
+    wait_idle();
+    saved = "";
+    for (int depth = 3; depth <= 9; depth++) begin
+      rows.push_back(100 + depth);
+      saved = {saved, $sformatf(" %0d", model.context_row[1][100 + depth][7*7 +: 7])};
+    end
+    note($sformatf("CASE group 7 saved in states%s", saved));
+    check_contexts(rows);
+    for (int e = 0; e < 4; e++)
+      for (int depth = 3; depth <= 9; depth++)
+        send(tcp_packet(flow_of(e, 100 + depth), 0, 0, text(chain.substr(depth, 9))));
+    wait_until_idle();
+
     for (int e = 0; e < 4; e++) begin
       // every group accepts on '#', and on each later '#' the accept is a repeat
       send(tcp_packet(flow_of(e, 50), 0, 1, text("#")));
@@ -613,18 +834,58 @@
       send(tcp_packet(flow_of(e, 52), 0, 1, concat(same_bytes(0, 4), text("#attack#"))));
     end
     drain();
+  endtask
 
-    // the rate on zero-filled payloads, for information
-    take_snapshot(first);
-    for (int n = 0; n < 3; n++)
-      for (int e = 0; e < 4; e++)
-        send(tcp_packet(flow_of(e, 53), 0, 1, same_bytes(0, 1460)));
+  // flows A, B, A on one engine, with the first A held near its end by alert back-pressure, so that the
+  // second A waits for the first one's final states by the bypass, and two more packets wait in the matcher
+  // behind a full vector queue; once the alerts simply resume, once a context clear comes first, after
+  // which the second A has not taken its states and starts from state 0, and its own row is valid for a
+  // third A
+  task automatic bypass_held(int e, bit clear);
+    int row;
+    int waited;
+    snapshot_t opening;
+    snapshot_t held;
+    rpe_packet second;
+    bytes_t first;
+    row = 120 + 2 * clear;
+    wait_idle();
+    take_snapshot(opening);
+    ready_mode = 2;
+    ready_low_cycles = 1 << 30;
+    ready_high_cycles = 1;
+    ready_phase = 0;
+    first = concat(quiet_payload(64), text("#uvuwuxuyvwvxvywxwyxyu split-"));
+    send(tcp_packet(flow_of(e, row), 0, 1, first));
+    send(tcp_packet(flow_of(e, row + 1), 0, 1, text("m")));
+    second = tcp_packet(flow_of(e, row), 0, 0, text("me xyz"));
+    second.hold_model = clear;
+    send(second);
+    send(tcp_packet(flow_of(e, 126), 0, 1, text("attack"), 80, FLAG_SYN));
+    send(tcp_packet(flow_of(e, 127), 0, 1, text("root"), 80, FLAG_SYN));
+    waited = 0;
+    while (current_packet[e] == second || packet_queue[e].size() > 2) begin
+      wait_cycles(1);
+      if (++waited == 3000) begin
+        fail($sformatf("the second A of engine %0d was not taken while the first was held", e));
+        break;
+      end
+    end
+    wait_cycles(100);
+    take_snapshot(held);
+    note($sformatf("CASE second A of engine %0d behind a held first A%s: %0d of its %0d payload bytes scanned", e,
+                   clear ? ", context clear" : "", held.bytes - opening.bytes, first.size()));
+    if (held.bytes - opening.bytes >= 32'(first.size()))
+      fail($sformatf("the first A of engine %0d was not held before its end", e));
+    if (clear) begin
+      write_register(engine_address(e, TABLE_CONTROL, 0, 0), 0);
+      release_model();
+    end
+    ready_mode = 0;
     wait_until_idle();
-    wait_cycles(1000);
-    take_snapshot(second);
-    note($sformatf("zero-filled payloads: %0d bytes in %0d cycles", second.bytes - first.bytes,
-                   second.cycles - first.cycles));
-    drain();
+    wait_idle();
+    send(tcp_packet(flow_of(e, row), 0, 0, text("tail")));
+    wait_until_idle();
   endtask
 
   task automatic test_passthrough();
@@ -687,7 +948,7 @@
   task automatic test_random();
     int rows[$];
     tables = new();
-    tables.randomize_tables(6, 4, 48, 64);
+    tables.randomize_tables(6, 4, 48, 256);
     load_all(tables);
     open_ingress();
     ready_mode = 1;

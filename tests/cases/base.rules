@@ -6,6 +6,8 @@
 #         (SRC to DPORT: "any", a comparator number, or "!" and a number for the negation)
 # pattern GROUP CONTENT_BIT BYTES_IN_HEX
 # rule    RULE HEADER_RULE REQUIRED_BITS_IN_HEX
+#
+# Every group but 6 keeps to eight byte classes, so its bank rows have one half only.
 
 prefix 0 0a000000 8
 prefix 1 c0a80100 24
@@ -32,20 +34,20 @@ header 0 100 1 00 f0 any any any !0  00 00
 header 0 254 1 06 ff any any 2   any 01 01
 
 pattern 0 0  61747461636b        # attack
-pattern 0 1  474554202f          # GET /
+pattern 2 1  474554202f          # GET /
 pattern 1 2  706173737764        # passwd
-pattern 1 3  2f6574632f          # /etc/
-pattern 2 4  00000000
+pattern 5 3  2f6574632f          # /etc/
+pattern 1 4  00000000
 pattern 3 5  636d642e657865      # cmd.exe
-pattern 3 6  726f6f74            # root
+pattern 0 6  726f6f74            # root
 pattern 4 7  53454c454354        # SELECT
-pattern 4 8  554e494f4e          # UNION
+pattern 7 8  554e494f4e          # UNION
 pattern 5 9  616263616264        # abcabd
 pattern 5 14 62636162            # bcab
 pattern 6 10 73706c69742d6d65    # split-me
 pattern 6 11 7461696c            # tail
 pattern 7 12 78797a              # xyz
-pattern 7 13 41414141            # AAAA
+pattern 2 13 41414141            # AAAA
 pattern 0 16 23                  # '#' in every group
 pattern 1 17 23
 pattern 2 18 23
