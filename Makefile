@@ -6,13 +6,24 @@ STAMPS := $(BUILD)/stamps
 .DELETE_ON_ERROR:
 .PHONY: all ci cells test-cells synth synth-engine synth-top eq eq-engine eq-top early early-engine early-top FORCE
 
-all: test-cells synth layout eq early check-floorplan pictures
+all: test-cells synth layout eq early check-floorplan pictures handoff test-checks checks
+
+# whole sign-off runs, the partition first, since the top reads its report and views
+.PHONY: signoff signoff-engine signoff-top handoff
+signoff: signoff-engine signoff-top
+signoff-engine: handoff-engine
+	signoff run signoff/rpe_engine.toml
+signoff-top: signoff-engine handoff-top
+	signoff run signoff/rpe_top.toml
+
+handoff: handoff-engine handoff-top
 
 # continuous integration: the partition through global placement with its equivalence
-# proof, each level's constraints before routing, the floorplan targets and the bench
+# proof, each level's constraints before routing, the floorplan targets, and the bench with its
+# coverage and mutants
 ci: test-cells synth eq early check-floorplan-engine
-	signoff run signoff/rpe_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rpe_engine
-	signoff run signoff/rpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_rpe_top
+	signoff run signoff/rpe_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rpe_engine
+	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rpe_top
 
 # kit views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -37,6 +48,7 @@ ENGINE_NETLIST := $(BUILD)/rpe_engine/synth/rpe_engine.v
 TOP_NETLIST := $(BUILD)/rpe_top/synth/rpe_top.v
 
 include flow/layout.mk
+include scripts/checks.mk
 
 # the netlist that equivalence proves, the engine's placed one where the layout names it
 ENGINE_PLACED_NETLIST ?= $(ENGINE_NETLIST)

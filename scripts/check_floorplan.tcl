@@ -27,9 +27,14 @@ proc pin_side {inst} {
   return [dict get {R0 west MX west MY east R180 east R90 south MXR90 south R270 north MYR90 north} [$inst getOrient]]
 }
 
+# a memory's fins and gates run one way, so a macro may be mirrored but never turned
+set upright_orientations {R0 R180 MX MY}
+
 # targets by level
 if {$level eq "rpe_engine"} {
-  set utilization_target 53.0
+  # the upright flow context and rule table set the outline, so the rows start at the
+  # figure that the floorplan chapter derives, well under the 53% target
+  set utilization_target 27.4
   set routing_script flow/engine/floorplan.tcl
   set signal_layers M2-M5
   set top_pin_layer 5
@@ -71,12 +76,31 @@ foreach row [$block getRows] {
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
 figure "die (um)" [format "%.3f x %.3f" [microns [$die dx]] [microns [$die dy]]] 1
+if {$level eq "rpe_engine"} {
+  # a row of ten short macros and seven channels of 9 um, with the two tall macros at
+  # its ends, and the tall macros' height and halo in whole rows
+  set row_width 0.0
+  set tall_height 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set row_width [expr {$row_width + [microns [$master getWidth]]}]
+      set tall_height [expr {max($tall_height, [microns [$master getHeight]])}]
+    }
+  }
+  set derived_width [expr {0.054 * ceil(($row_width + 7 * 9.0) / 0.054 - 1e-6)}]
+  set derived_height [expr {0.27 * ceil(($tall_height + 1.08) / 0.27 - 1e-6)}]
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  figure "outline from the macros (um)" [format "%.3f x %.3f" $derived_width $derived_height] \
+    [expr {abs($die_width - $derived_width) < 0.001 && abs($die_height - $derived_height) < 0.001}] "(equal to the die)"
+}
 if {$level eq "rpe_top"} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   figure "aspect" [format "%.2f" $aspect] [expr {abs($aspect - 2.0) <= 0.2}] "(about 2:1)"
 }
 if {$utilization_target ne "" && $placed == 0} {
-  figure "utilization at start (%)" [format "%.1f" $utilization] [expr {abs($utilization - $utilization_target) <= 2.0}] "(53 +- 2)"
+  figure "utilization at start (%)" [format "%.1f" $utilization] [expr {abs($utilization - $utilization_target) <= 2.0}] "($utilization_target +- 2, derived)"
 } else {
   figure "utilization (%)" [format "%.1f" $utilization] [expr {$utilization <= 70.0}] "(at most 70 placed)"
 }
@@ -137,8 +161,12 @@ foreach a $macros {
   set facing [expr {[pin_side $a] eq "east"}]
   set faced [expr {[pin_side $nearest] eq "west"}]
   set name "channel [$a getName] | [$nearest getName]"
+  set tall_pin_edge [expr {$level eq "rpe_engine" &&
+    (($facing && [[$a getMaster] getName] eq "fakeram_256x128") || ($faced && [[$nearest getMaster] getName] eq "fakeram_256x128"))}]
   if {$facing && $faced} {
     figure $name [format "%.2f um, pins meet" $gap] [expr {$gap >= 7.0 && $gap <= 12.0}] "(7 to 12)"
+  } elseif {$tall_pin_edge} {
+    figure $name [format "%.2f um, tall pin edge" $gap] [expr {$gap >= 7.0 && $gap <= 12.0}] "(7 to 12)"
   } elseif {!$facing && !$faced} {
     figure $name [format "%.2f um, backs" $gap] [expr {$gap <= 12.0}] "(abut, or plain at most 12)"
   } else {
@@ -169,10 +197,20 @@ foreach inst $macros {
   set side [pin_side $inst]
   set box [$inst getBBox]
   set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-  switch -- $level/$master {
-    rpe_engine/fakeram_256x128 { set wanted north }
-    rpe_top/fakeram7_64x256    { set wanted south }
-    rpe_top/rpe_engine {
+  set place ""
+  set placed_right 1
+  switch -glob -- $level/$master/[$inst getName] {
+    rpe_engine/fakeram_256x128/*context* {
+      set wanted east
+      set place "west end, north edge"
+      set placed_right [expr {[$box xMin] == [$die xMin] && [$die yMax] - [$box yMax] < 0.048 * [$block getDbUnitsPerMicron]}]
+    }
+    rpe_engine/fakeram_256x128/* {
+      set wanted west
+      set place "east end, north edge"
+      set placed_right [expr {[$box xMax] == [$die xMax] && [$die yMax] - [$box yMax] < 0.048 * [$block getDbUnitsPerMicron]}]
+    }
+    rpe_top/rpe_engine/* {
       set side [expr {[$inst getOrient] eq "R0" ? "south" : ([$inst getOrient] eq "MX" ? "north" : "other")}]
       set wanted [expr {[$box yMin] >= $middle ? "south" : "north"}]
     }
@@ -180,7 +218,12 @@ foreach inst $macros {
       set wanted [expr {$side in {east west} ? $side : "east or west"}]
     }
   }
-  figure "orientation [$inst getName]" "[$inst getOrient], pins $side" [expr {$side eq $wanted}] "(pins $wanted)"
+  set upright [expr {$master eq "rpe_engine" || [$inst getOrient] in $upright_orientations}]
+  figure "orientation [$inst getName]" "[$inst getOrient], pins $side" [expr {$side eq $wanted && $upright}] \
+    "(pins $wanted[expr {$master eq "rpe_engine" ? "" : ", not turned"}])"
+  if {$place ne ""} {
+    figure "place [$inst getName]" [format "%.3f, %.3f" [microns [$box xMin]] [microns [$box yMin]]] $placed_right "($place)"
+  }
 }
 
 # pins: sides and layers
@@ -245,19 +288,21 @@ figure "scan flops" [format "%d of %d (%.1f%%)" [llength $scan_flops] $total [ex
   [expr {[llength $plain_flops] == $asynchronous && [llength $scan_flops] > 0}] "(all but asynchronous reset flops)"
 figure "plain flops with asynchronous reset" $asynchronous [expr {$level eq "rpe_top" || $asynchronous == 0}]
 
-# chain plan
+# chain list
 set channel [open $::env(CHECK_CHAINS)]
 gets $channel
 set members {}
 set chain_clock {}
 set chain_flops {}
+set chain_out {}
 while {[gets $channel line] >= 0} {
-  if {[llength [split $line "\t"]] != 4} {
-    error "chain plan: unparsed line '$line'"
+  if {[llength [split $line "\t"]] != 5} {
+    error "chain list: unparsed line '$line'"
   }
-  lassign [split $line "\t"] chain clock position instance
+  lassign [split $line "\t"] chain clock position instance scan_out
   dict lappend chain_flops $chain $instance
   dict lappend chain_clock $chain $clock
+  dict set chain_out $chain $scan_out
   dict incr members $instance
 }
 close $channel
@@ -347,6 +392,52 @@ dict for {chain flops} $chain_flops {
   }
 }
 figure "chains ending on a synchronizer" [llength $bad_ends] [expr {[llength $bad_ends] == 0}]
+
+# links of the stitched chains in the netlist: scan_in to the first SI, each QN to
+# the next SI and the last QN to scan_out, through the repair's buffers
+proc driver_through_buffers {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(CHECK_STITCHED)] && $::env(CHECK_STITCHED) eq "1"} {
+  set broken {}
+  dict for {chain flops} $chain_flops {
+    set previous [[$block findBTerm $chain] getNet]
+    foreach name $flops {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [driver_through_buffers [[$inst findITerm SI] getNet]] ne $previous} {
+        lappend broken "$chain at $name"
+        break
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set out_net [[$block findBTerm [dict get $chain_out $chain]] getNet]
+    if {$out_net eq "NULL" || [driver_through_buffers $out_net] ne $previous} {
+      lappend broken "$chain at [dict get $chain_out $chain]"
+    }
+  }
+  figure "chain links unlike the netlist" [llength $broken] [expr {[llength $broken] == 0}]
+  foreach link $broken {
+    puts "    $link"
+  }
+} else {
+  puts "  chain links are not checked, since the chains are stitched after global placement"
+}
 
 if {$misses > 0} {
   puts "floorplan check: $misses misses"

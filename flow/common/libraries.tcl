@@ -14,19 +14,31 @@ if {[info exists ::env(ENGINE_ABSTRACT)]} {
   read_lef $::env(ENGINE_ABSTRACT)/rpe_engine.lef
 }
 
-# slow corner timing views, memories last
+# timing views by corner, memories last
+# a stage sets corners before it sources this file, and gets the slow corner alone by
+# default. the SRAMs have a typical view only, which every corner takes.
 if {![info exists skip_liberty]} {
-  foreach flavour $threshold_flavours {
-    foreach family {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
-                    SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list * ${flavour}VT] $family]
+  if {![info exists corners]} {
+    set corners slow
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach flavour $threshold_flavours {
+      foreach family {AO_*_@_nldm_211120.lib.gz INVBUF_*_@_nldm_220122.lib.gz OA_*_@_nldm_211120.lib.gz
+                      SIMPLE_*_@_nldm_211120.lib.gz SEQ_*_@_nldm_220123.lib} {
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[string map [list * ${flavour}VT @ $process] $family]
+      }
     }
-  }
-  foreach memory $memories {
-    read_liberty $platform/lib/NLDM/$memory.lib
-  }
-  if {[info exists ::env(ENGINE_ABSTRACT)]} {
-    read_liberty $::env(ENGINE_ABSTRACT)/rpe_engine_slow.lib
+    foreach memory $memories {
+      read_liberty {*}$scope $platform/lib/NLDM/$memory.lib
+    }
+    if {[info exists ::env(ENGINE_ABSTRACT)]} {
+      read_liberty {*}$scope $::env(ENGINE_ABSTRACT)/rpe_engine_$corner.lib
+    }
   }
 }
 

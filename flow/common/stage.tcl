@@ -23,7 +23,8 @@ proc read_constraints {} {
 
 proc macro_faults {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  # the die, since a DEF read back gives a core only as wide as its rows
+  set die [$block getDieArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set faults {}
   set macros {}
@@ -38,8 +39,8 @@ proc macro_faults {} {
     if {![$inst isFixed]} {
       lappend faults "$name is not fixed"
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      lappend faults "$name lies outside the core"
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name lies outside the die"
     }
     if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
       lappend faults "$name is off the manufacturing grid"

@@ -17,18 +17,31 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# upright and mirrored macros, M4 pins run east to west under the M5 straps
-define_pdn_grid -name row_macros -macro -default -orient {R0 MY MX R180} -halo 1.08 -voltage_domains CORE
-add_pdn_connect -grid row_macros -layers {M4 M5}
-
-# turned macros, M4 pins run north to south and only the M6 straps cross them
-define_pdn_grid -name band_macros -macro -default -orient {R90 R270 MXR90 MYR90} -halo 1.08 -voltage_domains CORE
-add_pdn_connect -grid band_macros -layers {M4 M6}
+# macros, upright or mirrored only, so their M4 pins run east to west under the M5 straps
+define_pdn_grid -name macros -macro -default -orient {R0 MY MX R180} -halo 1.08 -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
+
+# pins on the south edge, placed after the grid so that they keep clear of the M5 straps
+# the feed, alert and configuration logic lies in the band under the middle pair, so
+# the pins take the span of that pair and its neighbouring channels. four tracks
+# between pins leave each pin's access on M4 clear of its neighbours'.
+set class_map [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"]
+set accept_table [get_cells -hierarchical -filter "ref_name == fakeram_256x64 && full_name =~ *accept*"]
+if {[llength $class_map] != 1 || [llength $accept_table] != 1} {
+  error "pins: the middle pair of the macro row was not found"
+}
+set channel_width 9.0
+set middle_west [[[ord::get_db_block] findInst [get_full_name $class_map]] getBBox]
+set middle_east [[[ord::get_db_block] findInst [get_full_name $accept_table]] getBBox]
+set pin_west [expr {[ord::dbu_to_microns [$middle_west xMin]] - $channel_width}]
+set pin_east [expr {[ord::dbu_to_microns [$middle_east xMax]] + $channel_width}]
+set_io_pin_constraint -region bottom:$pin_west-$pin_east -pin_names [get_ports *]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 -min_distance_in_tracks
 
 save_stage pdn
