@@ -48,3 +48,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# macro powers of the requirements for the static drop: 1.5 mW per transition bank and
+# 0.8 mW per other macro; the accept table shares the banks' master and is given 1.5 mW too
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x32 = 0.8
+macro_mw.fakeram_256x128 = 0.8
