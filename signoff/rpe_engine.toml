@@ -55,3 +55,8 @@ reason = "scan chains are stitched by location after the first global placement"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_256x32 = 0.8
 macro_mw.fakeram_256x128 = 0.8
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the byte offset within a 32-bit word; every configuration access is word aligned, as the interface specification gives the engine window, so the engine never reads these two bits"

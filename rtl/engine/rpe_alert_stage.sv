@@ -105,8 +105,18 @@ module rpe_alert_stage (
     end
   end
 
+  // the assertions are armed by the reset, which writes a pattern that no start state of the
+  // registers is likely to hold, so that they judge nothing before the reset has acted
+  logic [15:0] check_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!proceed || tag_match);
     end
   end

@@ -113,9 +113,19 @@ module rpe_feed #(
     end
   end
 
+  // the assertions are armed by the reset, which writes a pattern that no start state of the
+  // registers is likely to hold, so that they judge nothing before the reset has acted
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // a word beyond the credits would overwrite one not yet read
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!in_valid || write_pointer - read_pointer != 4'(FifoDepth));
     end
   end

@@ -36,9 +36,19 @@ module rpe_fifo #(
   assign head = entries[read_pointer[PointerWidth-1:0]];
   assign not_empty = write_pointer != read_pointer;
 
+  // the assertions are armed by the reset, which writes a pattern that no start state of the
+  // registers is likely to hold, so that they judge nothing before the reset has acted
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // writers hold a credit for every entry, and readers check for one
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!push || write_pointer - read_pointer != (PointerWidth+1)'(DEPTH));
       assert (!pop || not_empty);
     end

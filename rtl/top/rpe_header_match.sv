@@ -119,9 +119,19 @@ module rpe_header_match #(
     end
   end
 
+  // the assertions are armed by the reset, which writes a pattern that no start state of the
+  // registers is likely to hold, so that they judge nothing before the reset has acted
+  logic [15:0] check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
   // ingress sends no header of an engine whose two places are taken
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!record_valid || !header_spare[record_engine] || taken[record_engine]);
     end
   end

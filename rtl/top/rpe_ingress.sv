@@ -348,8 +348,18 @@ module rpe_ingress #(
     end
   end
 
+  // the assertions are armed by the reset, which writes a pattern that no start state of the
+  // registers is likely to hold, so that they judge nothing before the reset has acted
+  logic [15:0] check_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_armed <= 16'h5a3c;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_armed == 16'h5a3c) begin
       assert (!(port_valid && port_promised) || admit || drop);
     end
   end
