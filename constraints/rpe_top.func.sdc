@@ -13,6 +13,14 @@ set_clock_uncertainty -setup 30 [get_clocks pt_clk]
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the chip aligns clk and lite_clk only at the block's ports, where their edges may
+# differ by up to 20 ps, so paths between them carry 20 ps more than the capturing
+# clock's own uncertainty
+set_clock_uncertainty -setup 100 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -setup 60 -from [get_clocks lite_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks lite_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks lite_clk] -to [get_clocks clk]
+
 # mission mode holds the scan multiplexers, clock gate test enables and reset bypasses off
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -54,9 +62,10 @@ port_budget lite_clk 1100 {s_axil_*}
 # pass-through
 port_budget pt_clk 450 {pt_in* pt_out*}
 
-# scan ports sit on the south edge and take the budget of their chain's clock there
-port_budget clk 550 [dict get $chains clk]
-port_budget lite_clk 1100 [dict get $chains lite_clk]
+# scan ports sit on the south edge, and in mission mode each takes 450 ps on its chain's
+# clock. the partitions' chain ends reach them across half the die.
+port_budget clk 450 [dict get $chains clk]
+port_budget lite_clk 450 [dict get $chains lite_clk]
 port_budget pt_clk 450 [dict get $chains pt_clk]
 
 # rst_n and lite_rst_n are asynchronous and each meets its own two-flop synchronizer,

@@ -1,50 +1,77 @@
 Top floorplan
 =============
 
-Spine and centre channel
-------------------------
+The four partitions sit 2x2 about a horizontal spine, with a vertical centre channel between the western and eastern pairs. The partition is 255.312 um wide and 85.32 um tall (its abstract), since it is built from one row of all twelve macros. No SRAM is turned at either level, so every macro is placed R0, R180, MX or MY.
 
-The header tables (``fakeram7_64x256``) are turned a quarter (46.8 um wide, 33.25 um tall) and sit in the middle of the spine's height. This leaves a strip of 11.45 um above and below each table free of macro blockage on M2, M4 and M6, 22.9 um in all, and M6 also crosses the tables. The spine is therefore 33.25 + 2 x 11.45 = 56.16 um tall (208 rows). In the column of a table the free horizontal tracks are about 985 on M2 and M4 in the two strips and 770 on M6 after its straps, so the 544 pass-through wires take about 31% of them, against the limit of 70%.
+Spine and header tables
+-----------------------
 
-Each pair of tables sits 15 um in from its end of the spine, beside the pass-through stage of that end, with the pin edges facing south where the rule checks are placed. A turned table has its read data at one end of its pin edge. The western pair is mirrored (MXR90) and the eastern pair upright (R90), so that the read data of both pairs lies at their outer ends, away from the columns where the partitions' pins enter the spine (x = 85 to 119 um in the west, 309 to 343 um in the east). Each pass-through stage is held in a region 15 um wide at its end of the spine, next to its pins. The western region holds the 544 first-stage flops with everything between ``pt_in`` and them, and the eastern region the 544 second-stage flops with their output inverters and the port buffers on ``pt_out``. The timing-driven placer otherwise pulls both stages toward the middle to share the crossing, and the port paths then miss their 450 ps. Detailed placement adds to the regions any buffer that repair has put on the port nets since the floorplan.
+The header tables (``fakeram7_64x256``) stand upright, 33.25 um wide and 46.8 um tall, and sit in the middle of the spine's height. The spine keeps 20.7 um of its height beside them free of macro blockage on M2, M4 and M6, as a strip of 10.34 um below and 10.36 um above each table. The spine is therefore 46.8 + 20.7 = 67.5 um tall, which is 250 rows.
 
-The trial global routes below were run on the placed top, each from the floorplan stage on, the first three on a netlist of 30,672 cells and the last on the netlist of 25,734 cells with the pipelined read-back.
+The tables form two facing pairs, one at each end of the spine, a halo (1.08 um) in from the die's edge. A table has all its signal pins on one side edge, and its 256 read-data pins lie in the lowest 12.3 um of that edge. In each pair the western table is mirrored about y (MY), with its pins on its east edge and its read data at the bottom, and the eastern table is mirrored about x (MX), with its pins on its west edge and its read data at the top. The pin edges meet across a channel of 10.8 um that holds the pair's eight rule checks, and the two tables' 512 read bits enter that channel at opposite ends. Only the 16 result bits of each check leave the channel toward the centre. A mirrored table stands 0.024 um higher than its neighbour, so that the M4 pins of both fall on the M4 tracks.
 
 .. list-table::
    :header-rows: 1
 
-   * - Western tables
-     - Pass-through regions
-     - Overflowing gcell edges
-     - Where
-     - Worst setup slack after detailed placement (ps)
-   * - R90
-     - none
-     - 508
-     - x = 90 to 110 um, the whole spine
-     - -96
-   * - MXR90
-     - none
-     - 0
-     -
-     - -331
-   * - MXR90
-     - 15 um at each end
-     - 47
-     - x = 410 um, east end
-     - -85
-   * - MXR90
-     - 15 um at each end, with the port cones
-     - 0
-     -
-     - +175 (+61 on the trial route)
+   * - Table
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``g_bank[0]``
+     - MY
+     - 1.080 to 34.330
+     - 95.664 to 142.464
+   * - ``g_bank[1]``
+     - MX
+     - 45.130 to 78.380
+     - 95.688 to 142.488
+   * - ``g_bank[2]``
+     - MY
+     - 452.574 to 485.824
+     - 95.664 to 142.464
+   * - ``g_bank[3]``
+     - MX
+     - 496.624 to 529.874
+     - 95.688 to 142.488
 
-With both tables of the western pair upright, their read data and rule checks landed in the column where the western partitions' 458 pins enter the spine. Mirroring the pair cleared that column, but the rule checks then crowded the first pass-through stage away from its pins (-152 ps on ``pt_in``) and lengthened the configuration read of the tables (-331 ps). The regions bring the pass-through back to its ends. With only the flops in the eastern region, the placer kept the output inverters and port buffers out of it and placed them just west of it, so every bit crossed the region's edge three times, in the last gcell column over the eastern header table, where only M6 runs horizontally. That column overflowed (39 edges on the netlist of 24,997 cells, 40 on that of 25,734 cells). With the port cones inside the regions, the trial route of the last row, on the netlist of 25,734 cells, has no overflow.
+The partitions' pins enter the spine at x = 110.7 to 144.7 um in the west and 386.3 to 420.3 um in the east, clear of both pairs and of the pass-through regions.
 
-Pass-through crossing
----------------------
+Pass-through
+------------
 
-The crossing from the first stage to the second is about 413 um long and has one 1.0 ns ``pt_clk`` cycle. Its nets, from the first stage's outputs through every repeater to the second stage's inputs, are given the layer range M6 to M7 before global placement, detailed placement and every trial route, so that the placer, the repairs and the placement estimate price them on those layers. M6 has about 770 free tracks across the spine in a column of a header table, of which the 544 bits take 71%. The router treats the range as a preference and takes part of the crossing onto M2 and M4 in the north strip, so the placement stage ends with a trial global route, a setup repair on the parasitics of that route, legalization and a fresh route on which the stage reports. The crossing is judged on the trial route, which the placement estimate overstates by about 185 ps.
+The 544 bits cross the spine from west to east in two ``pt_clk`` stages. Each stage is held in a region 15 um wide just inside the header tables of its end, from x = 79.46 to 94.46 um in the west and from 436.49 to 451.49 um in the east. The western region holds the first-stage flops with everything between ``pt_in`` and them, and the eastern region the second-stage flops with their output inverters and the port buffers on ``pt_out``. Detailed placement adds to the regions any buffer that repair has put on the port nets since the floorplan.
+
+The positions follow from the three segments of the 1.0 ns cycle. The input and output segments each keep 1000 - 450 - 30 = 520 ps after the 450 ps port budget and the 30 ps uncertainty. That covers a register, a buffer and about 80 um of M6 wire with no repeater, so each port wire crosses its pair of tables on M6 with no cell on it, and no cell of the pass-through stands in the strips beside the tables. The crossing then runs from x = 94.5 um to x = 436.5 um, about 342 um, in the whole cycle less the uncertainty and the flop's setup and clock-to-output time (about 870 ps), through the middle of the spine, where its repeaters can stand at any height.
+
+With the stages at the die's edges and the crossing over the tables (the first arrangement on this outline, run R1), every repeater of the crossing stood in one of the two strips beside the tables, since none can stand on a table, and the timing-driven placer kept the chains straight from there to the far end. The M6 tracks of the strips were then full, and detailed routing left 89,618 violations.
+
+The crossing's nets, from the first stage's outputs through every repeater to the second stage's inputs, are given the layer range M6 to M7 before global placement, detailed placement, the clock tree and every route, so that the placer and the repairs price them on those layers. The router takes the range as a preference, so the placement stage ends with a repair on a trial global route, and the crossing is judged on routes. Every global route keeps a quarter of each layer's capacity in hand, because a route that filled the tracks of a region to the last one did not close in detailed routing.
+
+The free horizontal tracks were counted on the power grid of the spine, in a column through a header table and in a column of logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Free tracks, table column
+     - Free tracks, logic column
+   * - M2
+     - 472
+     - 1,506
+   * - M4
+     - 429
+     - 1,405
+   * - M6 (over the tables too)
+     - 909
+     - 909
+   * - all three
+     - 1,810
+     - 3,820
+
+The 544 bits take 30% of the free horizontal tracks in any column of the spine, and 60% of M6 alone, against the limit of 70%. In a table column they are the port wires, elsewhere the crossing.
+
+Centre channel and pins
+-----------------------
 
 The centre channel holds the port registers. It is as wide as the south edge's pins need on M5 and M7 at two-track spacing.
 
@@ -55,31 +82,92 @@ The centre channel holds the port registers. It is as wide as the south edge's p
      - Ports
      - Pins
      - Slots
-   * - north, centre channel (18.1 um of edge)
+   * - north, centre channel (18.3 um of edge)
      - ingress
      - 164
-     - 329 (M5 and M7)
-   * - south, centre channel (18.1 um of edge)
+     - 333 (M5 and M7)
+   * - south, centre channel (18.3 um of edge)
      - alerts, AXI4-Lite, clocks, resets, scan
      - 237
-     - 329 (M5 and M7)
-   * - west, spine (54.2 um of edge)
+     - 333 (M5 and M7)
+   * - west, spine (65.5 um of edge)
      - ``pt_in``
      - 544
-     - 987 (M4 and M6)
-   * - east, spine (54.2 um of edge)
+     - 619 (M4 and M6)
+   * - east, spine (65.5 um of edge)
      - ``pt_out``
      - 544
-     - 987 (M4 and M6)
+     - 619 (M4 and M6)
 
-A channel of 20.088 um (372 sites) keeps 1 um free of pins at each side and gives 188 slots on M5 and 141 on M7.
+The channel is 20.304 um (376 sites) wide, the least width of 20 um or more that is a whole number of sites and puts the eastern partitions' M5 pins on the M5 tracks, which repeat every 0.048 um. It keeps 1 um free of pins at each side.
+
+The pass-through pins are placed by the floorplan script, bit by bit from the bottom of the spine, with ``pt_in`` and ``pt_out`` of a bit at the same height. They take every second M6 track that is clear of the M6 straps (429 places) and every second M4 track in the strips beside the tables (190 places), since a table's M4 obstruction reaches to within a halo of the die's edge. Runs R2 to R5 placed every pin at one-track spacing, to fit 544 pins on M6 alone, and the neighbouring pins then shorted at the die's edges.
 
 Die
 ---
 
-The die is 2 x 203.85 + 20.088 = 427.79 um wide and 2 x 79.11 + 56.16 = 214.38 um tall, an aspect of 2.00. The partitions abut the die's edges and the spine, so there is no plain channel at the top.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - width, 2 x 255.312 + 20.304
+     - 530.928 um
+   * - height, 2 x 85.32 + 67.5
+     - 238.14 um
+   * - area
+     - 126,435 um2
+   * - aspect
+     - 2.23
+
+The partitions abut the die's edges and the spine, so there is no plain channel at the top.
 
 Power grid
 ----------
 
-The spine and the centre channel carry the same rails and M5 and M6 straps as the partition. M7 straps (0.544 um, 10.8 um apart) cover the whole die and join the partitions' M6 strap pins. M8 straps and M9 straps (1.6 um) of each net stand 50 um apart, with the two nets staggered by 25 um. The M9 straps are the block's supply pins, and points 50 um apart on them are the feed points for the IR-drop analysis. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default pitch breaks the via spacing rules there. The header tables are joined like the partition's turned macros, from M6.
+The spine and the centre channel carry the same rails and M5 and M6 straps as the partition. M7 straps (0.544 um, 10.8 um apart) cover the whole die and join the partitions' M6 strap pins. M8 straps and M9 straps (1.6 um) of each net stand 50 um apart, with the two nets staggered by 25 um. The M9 straps are the block's supply pins, and points 50 um apart on them are the feed points for the IR-drop analysis. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default pitch breaks the via spacing rules there. The header tables' M4 supply pins run east to west and are joined from the M5 straps above them.
+
+Scan
+----
+
+The top's own chains are stitched by location after global placement. The scan flops of each clock are ordered in vertical stripes 5.4 um wide, up one stripe and down the next, and the order is cut into chains of equal length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - ``scan_in[16]`` to ``scan_out[16]``
+     - ``clk``
+     - 3,475
+   * - ``scan_in[17]`` to ``scan_out[17]``
+     - ``clk``
+     - 3,475
+   * - ``scan_in[18]`` to ``scan_out[18]``
+     - ``lite_clk``
+     - 96
+   * - ``scan_in[19]`` to ``scan_out[19]``
+     - ``pt_clk``
+     - 544
+   * - ``scan_in[20]`` to ``scan_out[20]``
+     - ``pt_clk``
+     - 544
+
+The reset synchronizers' flops stay plain, so no chain holds or ends on one. The chain list (``scan_chains.tsv`` of the placement stages) gives for each flop its chain's scan input, clock, position and scan output. ``scan_en`` reaches every SE pin through a tree of two levels, a BUFx4 for each 20 um tile of the die and a BUFx12f for every 12 tiles. Until the stitch, SE and SI are left open, so that global placement neither buffers nor pulls on a net that the stitch replaces.
+
+Clock trees
+-----------
+
+Each clock has its own tree, built only from buffers of the restricted list in LVT (BUFx4 to BUFx16f). The header tables and the partitions are taken off ``clk`` while its tree is built, because the tree builder would clock them on a macro tree well ahead of the registers. Each table is then joined to the leaf net of its nearest register.
+
+Each partition gets a branch of its own from the ``clk`` port: a BUFx16f at the port, a wire to the partition's clock pin and a BUFx16f beside the pin. Its clock pin must be reached at the registers' mean arrival less the partition's own insertion delay, which its timing view gives as ``max_clock_tree_path`` and which is read at an edge of 40 ps. A branch cannot arrive earlier than its wire allows, so the root of the registers' tree is delayed by BUFx12f cells until the registers' mean arrival, less the insertion delay, is no earlier than the latest branch. Delay buffers are then added ahead of each faster branch until it arrives within 5 ps of that aim.
+
+``lite_clk`` and ``clk`` are aligned only at the ports. At the registers of the configuration crossing, the shorter tree is delayed at its root by buffers until the mean arrivals of both clocks are within 10 ps. The constraints add 20 ps of uncertainty to the paths between the two clocks.
+
+A timing view of a placed partition has no tree, so its clock pin carries the whole clock net of the partition (about 2.2 pF) and no insertion delay. The top's flow then reads a run-time copy of that view in which the clock pin has the input capacitance of a BUFx16f (2.3 fF), the load that the partition's own tree will present. Views with a tree are read as they are.
+
+Partition abstract
+------------------
+
+The partition's abstract blocks M1 to M6 over its whole outline and 0.023 um beyond its north and south edges, over the ends of its M5 pins. The router could then reach no partition pin without a short, and it left up to 2,212 violations at the pins. The top reads a copy of the abstract with its obstructions cut back to the outline, written by the layout flow, and the sign-off configuration names that copy.

@@ -16,7 +16,9 @@ sdc = ["constraints/rpe_top.shift.sdc"]
 
 [[macro]]
 name = "rpe_engine"
-lef = "build/rpe_engine/views/rpe_engine.lef"
+# the layout is made with a copy of the partition's abstract whose obstructions end at
+# its outline, as the layout stage writes it
+lef = "build/rpe_top/partition/rpe_engine.lef"
 gds = "build/rpe_engine/final/rpe_engine.gds"
 lib = { slow = "build/rpe_engine/views/rpe_engine_slow.lib", typical = "build/rpe_engine/views/rpe_engine_typical.lib", fast = "build/rpe_engine/views/rpe_engine_fast.lib" }
 report = "build/signoff/rpe_engine/report.json"
@@ -36,6 +38,33 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
+
+# feed points standing for the chip's bumps, 50 um apart on the M9 straps of each
+# rail, VDD and VSS staggered by 25 um both ways
+[power]
+sources.VDD = [
+  ["M9", 10.0, 19.07], ["M9", 10.0, 69.07], ["M9", 10.0, 119.07], ["M9", 10.0, 169.07], ["M9", 10.0, 219.07],
+  ["M9", 60.0, 19.07], ["M9", 60.0, 69.07], ["M9", 60.0, 119.07], ["M9", 60.0, 169.07], ["M9", 60.0, 219.07],
+  ["M9", 110.0, 19.07], ["M9", 110.0, 69.07], ["M9", 110.0, 119.07], ["M9", 110.0, 169.07], ["M9", 110.0, 219.07],
+  ["M9", 160.0, 19.07], ["M9", 160.0, 69.07], ["M9", 160.0, 119.07], ["M9", 160.0, 169.07], ["M9", 160.0, 219.07],
+  ["M9", 210.0, 19.07], ["M9", 210.0, 69.07], ["M9", 210.0, 119.07], ["M9", 210.0, 169.07], ["M9", 210.0, 219.07],
+  ["M9", 260.0, 19.07], ["M9", 260.0, 69.07], ["M9", 260.0, 119.07], ["M9", 260.0, 169.07], ["M9", 260.0, 219.07],
+  ["M9", 310.0, 19.07], ["M9", 310.0, 69.07], ["M9", 310.0, 119.07], ["M9", 310.0, 169.07], ["M9", 310.0, 219.07],
+  ["M9", 360.0, 19.07], ["M9", 360.0, 69.07], ["M9", 360.0, 119.07], ["M9", 360.0, 169.07], ["M9", 360.0, 219.07],
+  ["M9", 410.0, 19.07], ["M9", 410.0, 69.07], ["M9", 410.0, 119.07], ["M9", 410.0, 169.07], ["M9", 410.0, 219.07],
+  ["M9", 460.0, 19.07], ["M9", 460.0, 69.07], ["M9", 460.0, 119.07], ["M9", 460.0, 169.07], ["M9", 460.0, 219.07],
+  ["M9", 510.0, 19.07], ["M9", 510.0, 69.07], ["M9", 510.0, 119.07], ["M9", 510.0, 169.07], ["M9", 510.0, 219.07],
+]
+sources.VSS = [
+  ["M9", 35.0, 44.07], ["M9", 35.0, 94.07], ["M9", 35.0, 144.07], ["M9", 35.0, 194.07], ["M9", 85.0, 44.07],
+  ["M9", 85.0, 94.07], ["M9", 85.0, 144.07], ["M9", 85.0, 194.07], ["M9", 135.0, 44.07], ["M9", 135.0, 94.07],
+  ["M9", 135.0, 144.07], ["M9", 135.0, 194.07], ["M9", 185.0, 44.07], ["M9", 185.0, 94.07], ["M9", 185.0, 144.07],
+  ["M9", 185.0, 194.07], ["M9", 235.0, 44.07], ["M9", 235.0, 94.07], ["M9", 235.0, 144.07], ["M9", 235.0, 194.07],
+  ["M9", 285.0, 44.07], ["M9", 285.0, 94.07], ["M9", 285.0, 144.07], ["M9", 285.0, 194.07], ["M9", 335.0, 44.07],
+  ["M9", 335.0, 94.07], ["M9", 335.0, 144.07], ["M9", 335.0, 194.07], ["M9", 385.0, 44.07], ["M9", 385.0, 94.07],
+  ["M9", 385.0, 144.07], ["M9", 385.0, 194.07], ["M9", 435.0, 44.07], ["M9", 435.0, 94.07], ["M9", 435.0, 144.07],
+  ["M9", 435.0, 194.07], ["M9", 485.0, 44.07], ["M9", 485.0, 94.07], ["M9", 485.0, 144.07], ["M9", 485.0, 194.07],
+]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

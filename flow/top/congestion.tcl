@@ -10,6 +10,7 @@ set crossing [route_crossing_high]
 set folder $::env(LAYOUT_OUT)/congestion
 file mkdir $folder
 file delete $folder/overflow.rpt
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $folder/overflow.rpt
 if {![file exists $folder/overflow.rpt]} {
   set channel [open $folder/overflow.rpt w]

@@ -16,13 +16,14 @@ if {[llength $engines] != 4 || [llength $header_tables] != 4} {
 }
 
 # outline from the partitions, the spine and the centre channel
-# the header tables are turned (33.25 um tall), so the spine keeps two strips of
-# 11.4 um free of macro blockage for the pass-through and the partition pins.
+# the header tables stand upright (46.8 um tall), and the spine keeps 20.7 um of its
+# height beside them free of macro blockage, in two strips above and below.
 set engine_master [[$block findInst [lindex $engines 0]] getMaster]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
-set centre_width 20.088
-set spine_height 56.16
+# the channel puts the eastern partitions' M5 pins on the M5 tracks and the sites
+set centre_width 20.304
+set spine_height 67.50
 set width [expr {2 * $engine_width + $centre_width}]
 set height [expr {2 * $engine_height + $spine_height}]
 set width [expr {round($width / 0.054) * 0.054}]
@@ -42,42 +43,52 @@ place_macro -macro_name [lindex $engines 1] -location [list $east_x $north_y] -o
 place_macro -macro_name [lindex $engines 2] -location {0 0} -orientation MX -exact
 place_macro -macro_name [lindex $engines 3] -location [list $east_x 0] -orientation MX -exact
 
-# header tables in the spine
-# each pair sits between a pass-through stage and the centre, turned so that the pin
-# edge faces south, where its four rule checks are placed. a turned table has its read
-# data at one end of that edge: the western pair is mirrored (MXR90) so that this end
-# lies west, away from the column where the western partitions' pins enter the spine.
-set passthrough_width 15.0
-set table_width 46.8
-set table_y [expr {$engine_height + ($spine_height - 33.25) / 2}]
+# header tables at the ends of the spine, in facing pairs
+# the pin edges of a pair meet across a channel that holds the pair's eight rule
+# checks. a table's read data lies at one end of its pin edge, so the western table
+# of a pair is mirrored about y (data at the bottom) and the eastern one about x
+# (data at the top), and the two tables' 512 read bits enter the channel at
+# opposite ends.
+set halo 1.08
+set table_width 33.25
+set table_height 46.8
+set rule_channel 10.8
+set pair_width [expr {2 * $table_width + $rule_channel}]
+set table_y [expr {$engine_height + ($spine_height - $table_height) / 2}]
 set table_y [expr {round($table_y / 0.048) * 0.048}]
-set west_x $passthrough_width
-set east_x [expr {$width - $passthrough_width - 2 * $table_width}]
-foreach name $header_tables x [list $west_x [expr {$west_x + $table_width}] $east_x [expr {$east_x + $table_width}]] \
-    orientation {MXR90 MXR90 R90 R90} {
-  place_macro -macro_name $name -location [list $x $table_y] -orientation $orientation -exact
+set west_x $halo
+set east_x [expr {round(($width - $halo - $pair_width) / 0.054) * 0.054}]
+set columns [list $west_x [expr {$west_x + $table_width + $rule_channel}] $east_x [expr {$east_x + $table_width + $rule_channel}]]
+
+# a mirrored table's M4 pins reach the tracks half a pitch higher than an upright one's
+set rows [list $table_y [expr {$table_y + 0.024}] $table_y [expr {$table_y + 0.024}]]
+foreach name $header_tables x $columns y $rows orientation {MY MX MY MX} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
 foreach name [concat $engines $header_tables] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# pass-through stages held at their ends of the spine
-# the timing-driven placer would pull both stages toward the middle to share the
-# crossing, which leaves the port paths short of their 450 ps budget.
+# pass-through stages held just inside the header tables
+# the port wires cross the tables' columns on M6 with no cell on them, and the
+# crossing between the stages runs where repeaters can stand at any height of the
+# spine. a timing-driven placer would pull both stages toward the middle to share
+# the crossing, which leaves the port paths short of their 450 ps budget.
 source flow/top/passthrough.tcl
+set passthrough_width 15.0
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {int($engine_height * $dbu)}]
 set spine_top [expr {int(($engine_height + $spine_height) * $dbu)}]
 set stage_width [expr {int($passthrough_width * $dbu)}]
-set die_width [expr {int(round($width * $dbu))}]
-foreach {name left} [list passthrough_west 0 passthrough_east [expr {$die_width - $stage_width}]] {
+set west_left [expr {int(round(($west_x + $pair_width + $halo) * $dbu))}]
+set east_left [expr {int(round(($east_x - $halo) * $dbu)) - $stage_width}]
+foreach {name left} [list passthrough_west $west_left passthrough_east $east_left] {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $left $spine_bottom [expr {$left + $stage_width}] $spine_top
 }
 hold_passthrough_stages
 
-set halo 1.08
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
   -halo_width_x $halo -halo_width_y $halo
 
@@ -85,11 +96,40 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
 # ingress enters the northern half of the centre channel, alerts, configuration,
 # clocks, resets and scan the southern half, and the pass-through crosses the spine.
 set channel_range [format "%.3f-%.3f" [expr {$engine_width + 1.0}] [expr {$engine_width + $centre_width - 1.0}]]
-set spine_range [format "%.3f-%.3f" [expr {$engine_height + 1.0}] [expr {$engine_height + $spine_height - 1.0}]]
 set_io_pin_constraint -region top:$channel_range -pin_names [get_ports s_axis_*]
-set_io_pin_constraint -region left:$spine_range -pin_names [get_ports pt_in*]
-set_io_pin_constraint -region right:$spine_range -pin_names [get_ports pt_out*]
 set_io_pin_constraint -region bottom:$channel_range -pin_names [get_ports {m_axis_* s_axil_* scan_* clk lite_clk pt_clk rst_n lite_rst_n}]
+
+# pass-through pins, bit by bit from the bottom of the spine, pt_in and pt_out of a
+# bit at the same height. they take every second M6 track clear of the M6 straps,
+# and every second M4 track in the strips beside the tables, since a table's M4
+# obstruction reaches to within a halo of the die's edge.
+set low [expr {$engine_height + 1.0}]
+set high [expr {$engine_height + $spine_height - 1.0}]
+set slots {}
+for {set y [expr {0.016 + 2 * 0.064 * ceil(($low - 0.016) / 0.128)}]} {$y <= $high} {set y [expr {$y + 0.128}]} {
+  set offset [expr {fmod($y - 1.35, 5.4)}]
+  if {$offset > -0.1 && $offset < 0.772 || $offset > 5.3} {
+    continue
+  }
+  lappend slots [list $y M6]
+}
+for {set y [expr {0.012 + 2 * 0.048 * ceil(($low - 0.012) / 0.096)}]} {$y <= $high} {set y [expr {$y + 0.096}]} {
+  if {$y > $table_y - 0.2 && $y < $table_y + $table_height + 0.224} {
+    continue
+  }
+  lappend slots [list $y M4]
+}
+set slots [lsort -real -index 0 $slots]
+set bits [llength [get_ports pt_in*]]
+if {[llength $slots] < $bits} {
+  error "pins: [llength $slots] places on the spine's edges for $bits pass-through bits"
+}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  lassign [lindex $slots [expr {$bit * [llength $slots] / $bits}]] y layer
+  place_pin -pin_name "pt_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $width $y] -force_to_die_boundary
+}
+puts "pins: $bits pass-through bits on [llength $slots] places"
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 save_stage floorplan

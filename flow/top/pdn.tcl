@@ -31,9 +31,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells rpe_engine -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# header tables, turned so that their M4 pins run north to south under the M6 straps
+# header tables, upright or mirrored, so that their M4 pins run east to west under the M5 straps
 define_pdn_grid -name header_tables -macro -cells fakeram7_64x256 -halo 1.08 -voltage_domains CORE
-add_pdn_connect -grid header_tables -layers {M4 M6}
+add_pdn_connect -grid header_tables -layers {M4 M5}
 
 pdngen
 

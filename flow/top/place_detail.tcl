@@ -1,6 +1,5 @@
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
-source flow/common/scan_plan.tcl
 source flow/top/passthrough.tcl
 load_stage place_global
 read_constraints
@@ -14,9 +13,14 @@ detailed_placement
 optimize_mirroring
 
 # repair on a trial global route
-# the router takes the crossing's layer range as a preference and leaves it where the
-# strips beside the header tables run out of M6, so the repeaters are sized on the
-# routes' own layers and lengths rather than on the placement estimate.
+# the router takes the crossing's layer range as a preference and leaves it where M6
+# runs out, so the repeaters are sized on the routes' own layers and lengths rather
+# than on the placement estimate.
+
+# every route keeps a quarter of each layer's capacity in hand. a route that used
+# every track of M6 in the strips beside the header tables did not close in detailed
+# routing.
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
@@ -30,5 +34,5 @@ global_route -allow_congestion
 global_connect
 report_placed_timing place_detail
 report_routed_estimate place_detail
-write_scan_plan {clk scan_in[16] clk scan_in[17] lite_clk scan_in[18] pt_clk scan_in[19] pt_clk scan_in[20]} $::env(LAYOUT_OUT)/place_detail/scan_chains.tsv
+file copy -force $::env(LAYOUT_OUT)/place_global/scan_chains.tsv $::env(LAYOUT_OUT)/place_detail/scan_chains.tsv
 save_stage place_detail

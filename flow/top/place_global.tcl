@@ -1,6 +1,7 @@
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
 source flow/top/passthrough.tcl
+source flow/top/scan_chains.tcl
 load_stage pdn
 read_constraints
 
@@ -9,8 +10,21 @@ read_constraints
 # by set_max_delay instead of an input delay.
 check_before_placement [list {^scan_out\[([0-9]|1[0-5])\]$} {^rst_n$} {^lite_rst_n$}]
 
+free_scan_inputs
 route_crossing_high
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# chains stitched on the placed flops, one clock each
+set chains {
+  {clk scan_in[16] scan_out[16]}
+  {clk scan_in[17] scan_out[17]}
+  {lite_clk scan_in[18] scan_out[18]}
+  {pt_clk scan_in[19] scan_out[19]}
+  {pt_clk scan_in[20] scan_out[20]}
+}
+file mkdir $::env(LAYOUT_OUT)/place_global
+stitch_scan_chains $chains $::env(LAYOUT_OUT)/place_global/scan_chains.tsv
+build_scan_enable_tree 20.0 12
 
 global_connect
 report_placed_timing place_global

@@ -1,0 +1,63 @@
+source flow/top/corners.tcl
+source flow/common/stage.tcl
+source flow/top/passthrough.tcl
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+route_crossing_high
+
+# route, repair on the routes' own layers and lengths, and route again
+# capacity is kept in hand as in the placement stage
+set folder $::env(LAYOUT_OUT)/route_global
+file mkdir $folder
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $folder/overflow_first.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+hold_passthrough_stages
+detailed_placement
+check_placement -verbose
+global_connect
+
+# the last route must leave no edge short of its tracks
+# the router reports the edges over the capacity that it was given, which is three
+# quarters of the tracks, so an edge is short only where its usage passes the tracks.
+file delete $folder/overflow.rpt
+global_route -allow_congestion -congestion_report_file $folder/overflow.rpt
+set short 0
+set over 0
+if {[file exists $folder/overflow.rpt]} {
+  set channel [open $folder/overflow.rpt]
+  foreach {all capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} [read $channel]] {
+    incr over
+    if {$usage > $capacity / 0.75} {
+      incr short
+    }
+  }
+  close $channel
+}
+set channel [open $folder/overflow_summary.rpt w]
+puts $channel "gcell edges over three quarters of their tracks: $over"
+puts $channel "gcell edges short of their tracks: $short"
+close $channel
+if {$short > 0} {
+  error "global route: $short gcell edges are short of tracks, see $folder/overflow.rpt"
+}
+
+# antenna rules
+# the ASAP7 technology LEF states none, so this finds and repairs nothing there
+repair_antennas
+check_antennas -report_file $folder/antenna.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max > $folder/timing.rpt
+report_tns >> $folder/timing.rpt
+report_worst_slack -min >> $folder/timing.rpt
+report_checks -path_delay max -scene slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $folder/timing.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $folder/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/timing.rpt
+report_design_area
+save_stage route_global

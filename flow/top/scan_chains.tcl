@@ -1,0 +1,186 @@
+# chains by location
+# the scan flops of one clock are ordered in vertical stripes, up one stripe and down
+# the next, and the order is cut into chains of equal length, so that each chain
+# covers one compact part of the die and its stitch stays short.
+proc order_by_stripes {flops stripe_width} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set stripe [expr {int($x / $stripe_width)}]
+    set height [expr {$stripe % 2 ? -$y : $y}]
+    lappend keyed [list $inst $stripe $height $x]
+  }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan chains: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# chains: a list of {clock scan_in scan_out}; the chain list is written as a TSV
+proc stitch_scan_chains {chains path} {
+  set block [ord::get_db_block]
+  set stripe_width [ord::microns_to_dbu 5.4]
+  set channel [open $path w]
+  puts $channel "chain\tclock\tposition\tinstance\tscan_out"
+
+  foreach clock [lsort -unique [lmap chain $chains {lindex $chain 0}]] {
+    set ports {}
+    foreach chain $chains {
+      if {[lindex $chain 0] eq $clock} {
+        lappend ports [lrange $chain 1 2]
+      }
+    }
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      }
+    }
+    set flops [order_by_stripes $flops $stripe_width]
+    set count [llength $flops]
+
+    for {set c 0} {$c < [llength $ports]} {incr c} {
+      lassign [lindex $ports $c] scan_in scan_out
+      set members [lrange $flops [expr {$c * $count / [llength $ports]}] [expr {($c + 1) * $count / [llength $ports] - 1}]]
+      set previous [port_net $scan_in]
+      set position 0
+      foreach inst $members {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $inst]
+        puts $channel "$scan_in\t$clock\t$position\t[$inst getName]\t$scan_out"
+        incr position
+      }
+
+      # the RTL drives each scan output through a buffer from a tie cell
+      set driver ""
+      foreach iterm [[port_net $scan_out] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan chains: $scan_out is not driven by a buffer"
+      }
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $previous
+      puts "scan chains: $scan_in to $scan_out on $clock, $position flops"
+    }
+  }
+  close $channel
+}
+
+# scan inputs off scan_en during global placement
+# the scan swap ties SE and SI of every flop to scan_en. left so, the placer's repair
+# buffers a net of some 16,000 pins that the stitch and the scan_en tree replace.
+proc free_scan_inputs {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      foreach pin {SE SI} {
+        [$inst findITerm $pin] disconnect
+      }
+      incr count
+    }
+  }
+  puts "scan chains: SE and SI of $count flops freed for placement"
+}
+
+# scan_en tree
+# scan_en reaches every scan flop's SE and is held at 0 in mission mode. it is built
+# as two levels: one buffer for each tile of the die, and one driver for each group
+# of tile buffers, to keep the shift slew within limits.
+proc build_scan_enable_tree {tile_size group_size} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set root [port_net scan_en]
+  set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
+  set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+  set tile [ord::microns_to_dbu $tile_size]
+
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm SE]
+      if {[$iterm getNet] ne "NULL"} {
+        error "scan chains: [$inst getName]/SE is already connected"
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
+    }
+  }
+
+  set leaves {}
+  set index 0
+  dict for {key pins} $tiles {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set net [odb::dbNet_create $block "scan_enable_tile_$index"]
+    set buffer [odb::dbInst_create $block $leaf_master "scan_enable_tile_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    lappend leaves [list $buffer $x $y]
+    incr index
+  }
+
+  set leaves [lsort -integer -index 1 $leaves]
+  set groups 0
+  for {set first 0} {$first < [llength $leaves]} {incr first $group_size} {
+    set members [lrange $leaves $first [expr {$first + $group_size - 1}]]
+    set x 0
+    set y 0
+    foreach leaf $members {
+      incr x [lindex $leaf 1]
+      incr y [lindex $leaf 2]
+    }
+    set net [odb::dbNet_create $block "scan_enable_trunk_$groups"]
+    set driver [odb::dbInst_create $block $trunk_master "scan_enable_trunk_buffer_$groups"]
+    $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm Y] connect $net
+    [$driver findITerm A] connect $root
+    foreach leaf $members {
+      [[lindex $leaf 0] findITerm A] connect $net
+    }
+    incr groups
+  }
+  puts "scan chains: scan_en drives $groups trunk buffers and $index tile buffers"
+}
