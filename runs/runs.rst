@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that reached a stage. Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, ideal clocks before the clock tree. Hold is not judged before the clock tree. Overflow counts overflowing global-route edges. Area is the outline. Runs P5 to P8 were made on the RTL and flow that commit 287d2dc holds.
+One row per run that reached a stage. Slack is setup at the SS corner with 5% OCV and the specification's uncertainties, ideal clocks before the clock tree. Hold is not judged before the clock tree. Overflow counts overflowing global-route edges. Area is the outline. Runs P5 to P8 were made on the RTL and flow that commit 287d2dc holds. From E2 on, hold is judged at the FF corner after the clock tree, and DRC counts the router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,107 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - not run
      - 427.79 x 214.38
 
+   * - S2
+     - rpe_engine
+     - 028e8f5
+     - synthesis, 17,592 cells
+     - +2.2 (synthesis estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+   * - S2
+     - rpe_top
+     - 028e8f5
+     - synthesis, 26,581 cells
+     - +2.4 (synthesis estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 
+   * - E1
+     - rpe_engine
+     - working tree after 0949efe, upright macros, 18,108 cells
+     - detailed placement
+     - +51.8 (global placement +50.4)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 255.312 x 85.320
+   * - E2
+     - rpe_engine
+     - as E1, chains stitched, density 0.45, pins placed with the floorplan
+     - detailed route, stopped at fill
+     - +121.3 (global route)
+     - 0
+     - +11.0 (global route, FF)
+     - 0
+     - 18 router markers
+     - 255.312 x 85.320
+   * - E3
+     - rpe_engine
+     - as E2, pins placed after the grid
+     - final
+     - +178.5 (extracted)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0; sign-off failed only port buffers
+     - 255.312 x 85.320
+   * - E4
+     - rpe_engine
+     - working tree after 028e8f5, 17,592 cells, port buffers
+     - final
+     - +125.1 (extracted; global route +78.0)
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 16 shorts
+     - 255.312 x 85.320
+   * - E5
+     - rpe_engine
+     - as E4, 3 um halo below the macro row (committed c75f7be)
+     - final, views, hand-off
+     - +146.6 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 255.312 x 85.320
+   * - R1
+     - rpe_top
+     - working tree after 0949efe, pass-through stages at the spine ends
+     - detailed route
+     - +77.7 (global route estimate)
+     - 0
+     - +5.3 (FF estimate)
+     - 0 reported, no capacity in hand
+     - 89,618 router violations
+     - 530.928 x 238.14
+   * - R5
+     - rpe_top
+     - working tree after 0949efe, tables at the die's ends, partition abstract clipped (committed d6425ee)
+     - detailed route
+     - +39.0 (sign-off extraction)
+     - 0
+     - -3.9 (sign-off, FF)
+     - 0 edges short of tracks (265 over three quarters)
+     - 120 router violations
+     - 530.928 x 238.14
+   * - R6
+     - rpe_top
+     - as R5, pass-through pins at two-track spacing
+     - global route, detailed route stopped
+     - +7.7 (estimate)
+     - 0
+     - +4.9 (FF estimate)
+     - 0 edges short of tracks (1,514 over three quarters)
+     - 29 to 47, not converging
+     - 530.928 x 238.14
+
 Records
 -------
 
@@ -150,3 +251,7 @@ Records
    placement_readback
    spine_east_congestion
    passthrough_crossing
+   engine_upright_macros
+   engine_routing
+   top_routed
+   checks_first
