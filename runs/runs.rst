@@ -255,3 +255,4 @@ Records
    engine_routing
    top_routed
    checks_first
+   signoff_engine

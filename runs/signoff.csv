@@ -1,0 +1,15 @@
+name,figure,value
+rpe_engine,bench_decision_cycles,16
+rpe_engine,bench_scan_bytes_per_cycle,4
+rpe_engine,cell_area_um2,3372.14
+rpe_engine,core_area_um2,18742.4
+rpe_engine,die_area_um2,21783.2
+rpe_engine,excepted_endpoints,0
+rpe_engine,exceptions,4
+rpe_engine,hold_slack_ns,0.010239
+rpe_engine,period_ns,1.25
+rpe_engine,power_mw,49.2113
+rpe_engine,setup_slack_ns,0.146633
+rpe_engine,synth_cells,17592
+rpe_engine,timed_endpoints,21216
+rpe_engine,wire_length_um,263031
