@@ -38,8 +38,12 @@ LAYOUT_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(KIT_CELL_LEF) $(foreach ma
 
 # the project's own memory and clock gate models stand in for the kit's
 CHECK_MODELS := $(foreach macro,$(TOP_MACROS),sim/$(macro).v) sim/ICGx1_ASAP7_75t_R.v
+# layout queries run in the place-and-route tool. Flat timing runs in OpenSTA, because the
+# place-and-route tool's timer, given the same netlists and constraints, put the worst clk
+# setup slack at -15.8 ns where OpenSTA gives +93 ps, and warned that lite_clk has no path
+# from its master clock.
 TIMER := sta -no_init -exit
-LAYOUT_TOOL := openroad -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_TOOL = $(PNR)
 
 # check NAME, COMMAND: the command's output is kept in the build folder and shown
 run_check = mkdir -p $(CHECKS) && { $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; cat $(CHECKS)/$(1).log; exit $$status; }
