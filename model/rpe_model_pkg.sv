@@ -90,6 +90,8 @@ package rpe_model_pkg;
     bit [7:0]  tag;
     bit        discard;
     bit        hold_model;
+    bit        read_ahead;
+    bit        row_marked;
     string     name;
 
     function int engine();
@@ -536,7 +538,8 @@ package rpe_model_pkg;
       // restore
       e = packet.flow[1:0];
       row = packet.flow[9:2];
-      if (packet.flow_start || !row_valid[e][row]) begin
+      // a packet that read its row ahead of a context clear keeps the row's states
+      if (packet.flow_start || !row_valid[e][row] && !(packet.read_ahead && context_known[e][row])) begin
         foreach (state[g]) state[g] = 0;
         bitmap = 0;
       end
@@ -596,7 +599,7 @@ package rpe_model_pkg;
       foreach (state[g]) context_row[e][row][7*g +: 7] = state[g];
       context_row[e][row][127:64] = bitmap;
       context_known[e][row] = 1;
-      row_valid[e][row] = 1;
+      row_valid[e][row] = !packet.row_marked;
     endfunction
 
   endclass

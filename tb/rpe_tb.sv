@@ -170,6 +170,9 @@ module rpe_tb;
   int beat_index[4];
   bit hold_engine[4];
   bit ignore_engine_ready = 0;
+  bit header_beats_ignore_ready[4] = '{0, 0, 0, 0};
+  longint beats_against_ready = 0;
+  longint stalled_cycles = 0;
   bit registered_ready_mode = 0;
   logic [3:0] engine_ready_registered = 0;
   int next_engine = 0;
@@ -282,6 +285,8 @@ module rpe_tb;
     end
     if (ignore_engine_ready)
       return 1;
+    if (header_beats_ignore_ready[e] && beat_index[e] < 3)
+      return 1;
     if (registered_ready_mode)
       return engine_ready_registered[e] === 1'b1;
     return s_axis_engine_ready[e] === 1'b1;
@@ -337,8 +342,13 @@ module rpe_tb;
       s_axis_tvalid = 0;
       presented_engine = -1;
     end
-    if (!s_axis_tvalid)
+    if (!s_axis_tvalid) begin
       choose_beat();
+      if (s_axis_tvalid && s_axis_engine_ready[presented_engine] !== 1'b1)
+        beats_against_ready++;
+    end
+    else if (s_axis_tready !== 1'b1)
+      stalled_cycles++;
     beat_transfer = s_axis_tvalid && s_axis_tready === 1'b1;
     if (registered_ready_mode && rst_n === 1'b1 && enable_requested)
       check_registered_ready();
@@ -390,10 +400,19 @@ module rpe_tb;
   longint header_alerts_seen = 0;
   event header_alert_event;
 
+  // alerts of one engine held back until the bench knows which outcome a case took
+  bit capture_on = 0;
+  int capture_engine = 0;
+  bit [63:0] captured_alerts[$];
+
   function automatic void check_alert(bit [63:0] record);
     rpe_alert_fifo expected;
     int found;
     string source;
+    if (capture_on && record[17:16] == 2'(capture_engine)) begin
+      captured_alerts.push_back(record);
+      return;
+    end
     alerts_since_reset++;
     last_alert_cycle = cycle;
     if (record[8]) begin
@@ -942,7 +961,7 @@ module rpe_tb;
 
   task automatic watchdog();
     longint limit;
-    limit = test_name == "workload" ? 90000 : 45000;
+    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" ? 60000 : 45000;
     #(period_ns * limit);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     $display("BENCH FAIL");

@@ -52,6 +52,12 @@
         else
           packet = tcp_packet(flow_of(e, row), 0, start, mixed_payload(100 + $urandom_range(500)));
       end
+      "header": begin
+        if (e == 0)
+          packet = tcp_packet(flow_of(e, row), 0, start, concat(text("attack #"), quiet_payload($urandom_range(8))));
+        else
+          packet = tcp_packet(flow_of(e, row), 0, start, mixed_payload(100 + $urandom_range(300)));
+      end
       "quiet": packet = tcp_packet(flow_of(e, row), 0, start, quiet_payload(1460));
       "dense": begin
         if (e == 0)
@@ -462,6 +468,19 @@
       for (int word = 0; word < 4; word++)
         check_register(engine_address(e, TABLE_RULE, 200, word));
 
+    // spare rows of group 3's bank with every data bit used, one through the broadcast window and one per engine
+    write_register(engine_address(-1, 3, 253, 0), 32'hffff_ffff);
+    write_register(engine_address(-1, 3, 253, 1), 32'h0f0f_f0f0);
+    for (int e = 0; e < 4; e++) begin
+      write_register(engine_address(e, 3, 254, 0), {8'(e), 24'h5a_ff0f});
+      write_register(engine_address(e, 3, 254, 1), {8'(e), 24'ha5_08f8});
+    end
+    for (int e = -1; e < 4; e++)
+      for (int word = 0; word < 2; word++) begin
+        check_register(engine_address(e, 3, 253, word));
+        check_register(engine_address(e, 3, 254, word));
+      end
+
     // tables 13 to 15 ignore writes
     write_register(engine_address(-1, 13, 0, 0), 32'hffff_ffff);
     write_register(engine_address(1, 15, 4, 1), 32'hffff_ffff);
@@ -575,6 +594,20 @@
     rows = '{24, 25, 155};
     check_contexts(rows);
 
+    // rows 227 and 231 differ in bit 2 alone: 227 is saved and restored, 231 never saved
+    for (int e = 0; e < 4; e++)
+      send(tcp_packet(flow_of(e, 227), 0, 1, text("tail split-")));
+    wait_until_idle();
+    wait_idle();
+    for (int e = 0; e < 4; e++) begin
+      send(tcp_packet(flow_of(e, 231), 0, 0, text("me xyz")));
+      send(tcp_packet(flow_of(e, 227), 0, 0, text("me xyz")));
+    end
+    wait_until_idle();
+    wait_idle();
+    rows = '{227, 231};
+    check_contexts(rows);
+
     context_clear_in_flight(0);
     context_clear_in_flight(1);
     drain();
@@ -666,7 +699,65 @@
       packet_queue[e].clear();
     ready_mode = 0;
     drain();
+    header_beats_against_ready();
+    paced_headers();
     registered_ready_upstream();
+  endtask
+
+  // an upstream that offers the header beats of every engine whatever its engine_ready bit, while engine 0
+  // is held by the alerts of its short packets: such a beat waits in the skid register, and the other
+  // engines wait behind it
+  task automatic header_beats_against_ready();
+    longint start_beats;
+    longint start_stalls;
+    ready_mode = 2;
+    ready_low_cycles = 31;
+    ready_high_cycles = 1;
+    traffic_kind = "header";
+    start_beats = beats_against_ready;
+    start_stalls = stalled_cycles;
+    foreach (header_beats_ignore_ready[e]) header_beats_ignore_ready[e] = 1;
+    traffic_on = 1;
+    wait_cycles(1500);
+    traffic_on = 0;
+    for (int e = 0; e < 4; e++)
+      packet_queue[e].clear();
+    ready_mode = 0;
+    drain();
+    foreach (header_beats_ignore_ready[e]) header_beats_ignore_ready[e] = 0;
+    note($sformatf("CASE header beats against engine_ready: %0d beats offered while their bit was low, %0d cycles with a beat waiting",
+                   beats_against_ready - start_beats, stalled_cycles - start_stalls));
+    if (beats_against_ready == start_beats)
+      fail("no header beat was offered against a low engine_ready bit");
+    if (stalled_cycles == start_stalls)
+      fail("no beat waited behind a header beat offered against a low engine_ready bit");
+  endtask
+
+  // short packets of engines 0 and 2 at random spacing near the matcher's 16-cycle decision, so that a
+  // header reaches the matcher in the cycle that its engine's waiting header is taken
+  task automatic paced_headers();
+    snapshot_t opening;
+    snapshot_t closing;
+    take_snapshot(opening);
+    fork
+      paced_engine(0, 120);
+      paced_engine(2, 120);
+    join
+    drain();
+    take_snapshot(closing);
+    note($sformatf("CASE paced headers: %0d decisions", closing.decisions - opening.decisions));
+  endtask
+
+  task automatic paced_engine(int e, int count);
+    for (int n = 0; n < count; n++) begin
+      if (n % 3 == 0)
+        send(tcp_packet(flow_of(e, 30), 0, n == 0, concat(text("attack"), quiet_payload($urandom_range(12)))));
+      else
+        send(make_packet(flow_of(e, 31), 0, n == 1, quiet_payload(1 + $urandom_range(14))));
+      while (packet_queue[e].size() > 0 || current_packet[e] != null)
+        wait_cycles(1);
+      wait_cycles($urandom_range(24, 4));
+    end
   endtask
 
   // an upstream that sees engine_ready one cycle late: engine 0's short packets go back to back
@@ -785,10 +876,14 @@
       send(tcp_packet(flow_of(e, 54), 0, 1, concat(text("x"), every_state)));
     end
 
-    for (int e = 0; e < 4; e++) begin
-      bypass_held(e, 0);
-      bypass_held(e, 1);
-    end
+    for (int e = 0; e < 4; e++)
+      for (int mode = 0; mode < 5; mode++)
+        bypass_held(e, mode);
+
+    // two clears in a row while the second A waits, with its record in each position
+    for (int e = 0; e < 4; e++)
+      for (int fillers = 1; fillers < 4; fillers++)
+        bypass_held(e, 3, fillers);
 
     // header rule 217 in slice 13 through every slot of each engine's vector queue, and a miss
     for (int e = 0; e < 4; e++) begin
@@ -838,18 +933,36 @@
 
   // flows A, B, A on one engine, with the first A held near its end by alert back-pressure, so that the
   // second A waits for the first one's final states by the bypass, and two more packets wait in the matcher
-  // behind a full vector queue; once the alerts simply resume, once a context clear comes first, after
-  // which the second A has not taken its states and starts from state 0, and its own row is valid for a
-  // third A
-  task automatic bypass_held(int e, bit clear);
+  // behind a full vector queue. The held A is released in one of five ways:
+  //   0  the alerts simply resume
+  //   1  a context clear comes first; the second A starts from state 0 and its row is valid for a third A
+  //   2  as 1, with the second A right behind the first (A, A), so that it would continue its scan
+  //   3  as 1, with two clears in a row; the second clear marks the second A, whose row stays invalid
+  //   4  as 1, with B replaced by flow Y, whose valid row holds a partial match and which has not started
+  //      at the clear; Y either read its row before the clear and completes the match with its row left
+  //      invalid, or takes state 0 and saves a valid row, and the bench checks whichever it took
+  task automatic bypass_held(int e, int mode, int fillers = 0);
     int row;
     int waited;
+    bit read_ahead;
     snapshot_t opening;
     snapshot_t held;
+    rpe_packet other;
     rpe_packet second;
     bytes_t first;
-    row = 120 + 2 * clear;
+    row = mode < 2 ? 120 + 2 * mode : 126 + 2 * mode;
     wait_idle();
+    if (fillers > 0) begin
+      for (int k = 0; k < fillers; k++)
+        send(tcp_packet(flow_of(e, 26), 0, 1, text("x")));
+      wait_until_idle();
+      wait_idle();
+    end
+    if (mode == 4) begin
+      send(tcp_packet(flow_of(e, row + 1), 0, 1, text("tail split-")));
+      wait_until_idle();
+      wait_idle();
+    end
     take_snapshot(opening);
     ready_mode = 2;
     ready_low_cycles = 1 << 30;
@@ -857,9 +970,15 @@
     ready_phase = 0;
     first = concat(quiet_payload(64), text("#uvuwuxuyvwvxvywxwyxyu split-"));
     send(tcp_packet(flow_of(e, row), 0, 1, first));
-    send(tcp_packet(flow_of(e, row + 1), 0, 1, text("m")));
+    other = null;
+    if (mode != 2) begin
+      other = tcp_packet(flow_of(e, row + 1), 0, mode != 4, text(mode == 4 ? "me xyz" : "m"));
+      other.hold_model = mode == 4;
+      send(other);
+    end
     second = tcp_packet(flow_of(e, row), 0, 0, text("me xyz"));
-    second.hold_model = clear;
+    second.hold_model = mode > 0;
+    second.row_marked = mode == 3;
     send(second);
     send(tcp_packet(flow_of(e, 126), 0, 1, text("attack"), 80, FLAG_SYN));
     send(tcp_packet(flow_of(e, 127), 0, 1, text("root"), 80, FLAG_SYN));
@@ -873,17 +992,44 @@
     end
     wait_cycles(100);
     take_snapshot(held);
-    note($sformatf("CASE second A of engine %0d behind a held first A%s: %0d of its %0d payload bytes scanned", e,
-                   clear ? ", context clear" : "", held.bytes - opening.bytes, first.size()));
+    note($sformatf("CASE second A of engine %0d behind a held first A, release %0d: %0d of its %0d payload bytes scanned",
+                   e, mode, held.bytes - opening.bytes, first.size()));
     if (held.bytes - opening.bytes >= 32'(first.size()))
       fail($sformatf("the first A of engine %0d was not held before its end", e));
-    if (clear) begin
+    if (mode > 0) begin
       write_register(engine_address(e, TABLE_CONTROL, 0, 0), 0);
-      release_model();
+      if (mode == 3)
+        write_register(engine_address(e, TABLE_CONTROL, 0, 0), 0);
+      if (mode == 4) begin
+        captured_alerts.delete();
+        capture_engine = e;
+        capture_on = 1;
+      end
+      else
+        release_model();
     end
     ready_mode = 0;
     wait_until_idle();
     wait_idle();
+
+    // Y's own alert for split-me shows which way it went
+    if (mode == 4) begin
+      wait_cycles(200);
+      read_ahead = 0;
+      foreach (captured_alerts[i])
+        if (!captured_alerts[i][8] && captured_alerts[i][7:0] == 12 && captured_alerts[i][25:16] == other.flow)
+          read_ahead = 1;
+      other.read_ahead = read_ahead;
+      other.row_marked = read_ahead;
+      capture_on = 0;
+      release_model();
+      foreach (captured_alerts[i])
+        check_alert(captured_alerts[i]);
+      note($sformatf("CASE context clear before Y of engine %0d started: Y %s", e,
+                     read_ahead ? "had read its row and completed the match" : "took state 0"));
+      captured_alerts.delete();
+      send(tcp_packet(flow_of(e, row + 1), 0, 0, text("tail")));
+    end
     send(tcp_packet(flow_of(e, row), 0, 0, text("tail")));
     wait_until_idle();
   endtask

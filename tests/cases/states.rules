@@ -3,10 +3,12 @@
 # Group 6 gets twenty more accepting states, one per pair of letters, each with a content bit and
 # a rule of its own, so that every accepting state of the group raises its own alert. Group 7 gets
 # a ten-byte string whose inner states are numbered up to 13, so that a saved state sets bit 3.
-# Rule 81 needs header rule 217, which lies in slice 13. Header rule 9, checked in the second entry of
-# macro 2, raises an alert of its own for every packet to 192.168.1.0/24.
+# Rule 81 needs header rule 217, which lies in slice 13, and rule 82 needs header rule 130 in slice 8.
+# Header rule 9, checked in the second entry of macro 2, raises an alert of its own for every packet to
+# 192.168.1.0/24.
 
 header 0 217 0 06 ff any any any any 00 00
+header 0 130 0 06 ff any any any any 00 00
 header 0 9   1 00 00 any 1   any any 00 00
 
 pattern 6 24 7576  # uv
@@ -53,3 +55,4 @@ rule 78 0 0000040000000000
 rule 79 0 0000080000000000
 rule 80 0 0000100000000000
 rule 81 217 0000000000000001
+rule 82 130 0000000000000001
