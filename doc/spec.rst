@@ -460,11 +460,44 @@ The die is about 2:1. The four partitions sit 2 x 2 about a horizontal spine, th
 
 The spine holds, from west to east, the first pass-through stage, one pair of header macros, the central units (parser, steering, configuration and alert merge), the second pair of header macros and the second pass-through stage. The header macros stand upright, and the spine is tall enough to leave about 20 um of its height beside them free of macro blockage for the pass-through, which takes at most 70% of the free horizontal tracks in any column of the spine. The rule checks of each header macro sit at its pin edge.
 
-In the partition the transition banks, the accept table and the byte-class map form a row along the edge away from the spine, in facing pairs whose pin edges meet across a logic channel of at least 7 um that holds the two groups' loops. The flow context and rule table, 84 um tall, stand upright at the two ends of the row over the partition's full height, with their pin edges facing inward across a logic channel. The band between them, along the pin edge, holds the feed FIFO, the class stage, the accept queue, the combiner and the configuration logic. No macro is turned by 90 degrees, because a memory's bit cells in a FinFET process must keep the direction of the fins and gates. Partition utilization is 53% at the start, measured as standard-cell area (taps and fill excluded) over the core area less the macros and their halos.
+In the partition the transition banks, the accept table and the byte-class map form a row along the edge away from the spine, in facing pairs whose pin edges meet across a logic channel of at least 7 um that holds the two groups' loops. The flow context and rule table, 84 um tall, stand upright at the two ends of the row over the partition's full height, with their pin edges facing inward across a logic channel. The band between them, along the pin edge, holds the feed FIFO, the class stage, the accept queue, the combiner and the configuration logic. No macro is turned by 90 degrees, because a memory's bit cells in a FinFET process must keep the direction of the fins and gates. Partition utilization is measured as standard-cell area (taps and fill excluded) over the core area less the macros and their halos. The target is 53% at the start. With both 84 um macros upright, the row of all twelve macros sets the partition's width and its tall macros set its height, so the partition starts at 27.4% and misses the target. Meeting 53% would need the short macros stacked in two rows, which gives a partition of about 162 x 101 um and a die of about 1.3:1 against the outline of about 2:1 that the requirements set. The outline is kept and the utilization miss is listed as open.
 
 Partitions route signals on M2 to M5, and the top up to M7. M8 and M9 carry power over the whole die. The outline, the channel widths and the macro placement are derived in the Floorplan document. The die outline is fixed at RTL freeze, when it joins the specification's limits.
 
-Status: RTL freeze not yet declared. Die outline not yet declared.
+Die outline
+~~~~~~~~~~~
+
+The die outline is declared at RTL freeze and joins the limits as a goal. It follows from the partition, the spine and the centre channel, as the Floorplan documents derive them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Figure
+   * - partition
+     - a row of all twelve macros (255.312 um) and the upright 84 um macros with a halo (85.320 um)
+     - 255.312 x 85.320 um, 27.4% at start
+   * - spine
+     - upright header tables (46.80 um) and 24.48 um of free height beside them
+     - 71.28 um
+   * - centre channel
+     - the south edge's pins on M5 and M7, with the eastern partitions' pins on track
+     - 20.304 um
+   * - die width
+     - 2 x 255.312 + 20.304
+     - 530.928 um
+   * - die height
+     - 2 x 85.320 + 71.28
+     - 241.92 um
+   * - die area
+     - 530.928 x 241.92
+     - 128,442 um2, aspect 2.19
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit bb3231a. Every later change to the RTL names its reason in its commit: a report, a review finding or a failing test.
 
 Power and IR drop
 -----------------
