@@ -1,7 +1,7 @@
 Sign-off of the partition
 =========================
 
-The partition was signed off whole twice on run E5's layout (the 17,592-cell netlist of 028e8f5, routed by the flow of c75f7be), each time from a clean checkout of the commit named, with ``signoff run signoff/rpe_engine.toml``. The first run failed, and the second passed.
+The partition was signed off whole three times on run E5's layout (the 17,592-cell netlist of 028e8f5, routed by the flow of c75f7be), each time from a clean checkout of the commit named, with ``signoff run signoff/rpe_engine.toml``. The first run failed, and the second and third passed.
 
 First run, 6c2b830
 ------------------
@@ -60,4 +60,14 @@ Second run, bb3231a
    * - die, cell area
      - 21,783 um2, 3,372 um2
 
-The macro power is the Liberty views' own figure with the requirements' powers (1.5 mW per transition bank and for the accept table, 0.8 mW for the other macros) added on top, so the drop is an overestimate. The SRAMs have typical views only and no layout, so their timing is an estimate, DRC and LVS see them as their LEF pins, and ASAP7 has no LVS deck: the check traced metal and vias to the cells' pins. The mutants that survive (7, 9, 21, 105 and 106) are listed with the bench's open work. Antenna rules do not exist in the kit.
+The macro power is the Liberty views' own figure with the requirements' powers (1.5 mW per transition bank and for the accept table, 0.8 mW for the other macros) added on top, so the drop is an overestimate. The SRAMs have typical views only and no layout, so their timing is an estimate, DRC and LVS see them as their LEF pins, and ASAP7 has no LVS deck: the check traced metal and vias to the cells' pins. Antenna rules do not exist in the kit.
+
+Third run, acf1d2d
+------------------
+
+The third run took the bench of 899e41d, whose new cases catch engine mutants 9, 21, 105 and 106, on the same RTL, netlist and GDS, and held the figures to ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Only mutant 7 survives, a slice-index bit of the header queue's second slot. A reading of the RTL suggests that the later slices of the same vector overwrite what it writes before the vector is read, so that it would not show at the ports, but no run or proof has shown that.
