@@ -13,27 +13,18 @@ ENGINE_TIMING_VIEWS := $(wildcard $(ENGINE_TIMING)/rpe_engine_*.lib)
 ENGINE_PHYSICAL := $(if $(wildcard $(ENGINE_VIEW_FOLDER)/rpe_engine.lef),$(ENGINE_VIEW_FOLDER)/rpe_engine.lef,$(ENGINE_ABSTRACT))
 ENGINE_GDS := $(ENGINE_LAYOUT)/final/rpe_engine.gds
 
-# the partition's abstract as the top reads it, with its obstructions cut back to
-# its outline. the partition's own abstract reaches 0.023 um past it on M1 to M6,
-# over the ends of its M5 pins, and the router could then reach no pin cleanly.
-TOP_PARTITION := $(TOP_LAYOUT)/partition
-top_partition_inputs := flow/top/clip_abstract.tcl $(ENGINE_PHYSICAL) $(ENGINE_TIMING_VIEWS)
-top_partition_settings := $(ENGINE_PHYSICAL) $(ENGINE_TIMING_VIEWS)
-$(TOP_PARTITION)/rpe_engine.lef: $(STAMPS)/top_partition.sha
-	mkdir -p $(@D)
-	tclsh flow/top/clip_abstract.tcl $(ENGINE_PHYSICAL) $@
-	cp $(ENGINE_TIMING_VIEWS) $(@D)/
 TOP_PYTHON := $(or $(PYTHON_EXE),python3)
 
 top_environment = LAYOUT_DESIGN=rpe_top LAYOUT_OUT=$(TOP_LAYOUT) LAYOUT_NETLIST=$(TOP_NETLIST) \
 	LAYOUT_SDC=constraints/rpe_top.func.sdc LAYOUT_SHIFT_SDC=constraints/rpe_top.shift.sdc \
 	LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.40 \
-	ENGINE_ABSTRACT=$(TOP_PARTITION)/ ENGINE_TIMING=$(ENGINE_TIMING) LAYOUT_NET_LAYERS="$(NET_LAYERS)"
-TOP_LAYOUT_SCRIPTS := flow/top/passthrough.tcl
+	ENGINE_ABSTRACT=$(dir $(ENGINE_PHYSICAL)) ENGINE_TIMING=$(ENGINE_TIMING) LAYOUT_NET_LAYERS="$(NET_LAYERS)" \
+	LAYOUT_NO_NOISE_CURES="$(NO_NOISE_CURES)"
+TOP_LAYOUT_SCRIPTS := flow/top/passthrough.tcl flow/top/ports.tcl flow/top/overflow.tcl
 TOP_TIMING_SCRIPTS := flow/top/corners.tcl flow/top/clock.tcl constraints/rpe_top.func.sdc constraints/rpe_top.shift.sdc \
 	$(CELLS_DONT_USE)
 
-$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),constraints/rpe_top.func.sdc $(CELLS_DONT_USE) flow/common/scan_swap.tcl $(TOP_PARTITION)/rpe_engine.lef $(TOP_LAYOUT_SCRIPTS)))
+$(eval $(call layout_stage,top,floorplan,$(TOP_NETLIST),constraints/rpe_top.func.sdc $(CELLS_DONT_USE) flow/common/scan_swap.tcl $(TOP_LAYOUT_SCRIPTS)))
 top_floorplan_inputs += $(ENGINE_PHYSICAL) $(ENGINE_TIMING_VIEWS)
 $(eval $(call layout_stage,top,pdn,$(TOP_LAYOUT)/floorplan/rpe_top.odb))
 $(eval $(call layout_stage,top,place_global,$(TOP_LAYOUT)/pdn/rpe_top.odb,constraints/rpe_top.func.sdc flow/top/scan_chains.tcl $(TOP_LAYOUT_SCRIPTS)))
@@ -52,7 +43,7 @@ $(TOP_LAYOUT)/final/rpe_top.def $(TOP_LAYOUT)/final/rpe_top.v $(TOP_LAYOUT)/fina
 
 # one timing view for each corner, each in a session with that corner alone
 views-top: $(TOP_LAYOUT)/final/rpe_top_slow.lib $(TOP_LAYOUT)/final/rpe_top_fast.lib
-$(TOP_LAYOUT)/final/rpe_top_%.lib: $(TOP_LAYOUT)/final/rpe_top.odb flow/top/views.tcl
+$(TOP_LAYOUT)/final/rpe_top_%.lib: $(TOP_LAYOUT)/final/rpe_top.odb $(TOP_LAYOUT)/final/rpe_top_%.spef flow/top/views.tcl
 	$(top_environment) LAYOUT_CORNERS=$* $(PNR) flow/top/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
 # layout of the top with the partition's and the cells' own
@@ -60,7 +51,7 @@ TOP_CELL_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7s
 TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach memory,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
-	$(TOP_PARTITION)/rpe_engine.lef
+	$(ENGINE_PHYSICAL)
 # the routed database is the final one's but for parasitics and reports, so its
 # layout is merged as soon as routing ends
 gds-top: $(TOP_LAYOUT)/final/rpe_top.gds
@@ -84,15 +75,19 @@ handoff-top: $(TOP_LAYOUT)/final/rpe_top.gds $(TOP_LAYOUT)/final/rpe_top_slow.li
 	ls -l $(TOP_HANDOFF)
 
 check-floorplan-top: $(TOP_LAYOUT)/place_detail/rpe_top.odb
-	ENGINE_ABSTRACT=$(TOP_PARTITION)/ $(call check_floorplan,top,place_detail,1)
+	ENGINE_ABSTRACT=$(dir $(ENGINE_PHYSICAL)) $(call check_floorplan,top,place_detail,1)
+	ENGINE_ABSTRACT=$(dir $(ENGINE_PHYSICAL)) CHECK_LEVEL=rpe_top CHECK_STITCHED=1 CHECK_CHAINS=$(TOP_LAYOUT)/place_global/scan_chains.tsv \
+		sh scripts/check_floorplan_test.sh $(TOP_LAYOUT)/place_detail/rpe_top.def $(BUILD)/tests/check_floorplan_top "$(PNR) scripts/check_floorplan.tcl"
 
 $(TOP_LAYOUT)/place_detail/rpe_top.png: $(TOP_LAYOUT)/place_detail/rpe_top.odb flow/common/picture.tcl
-	$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.2,$(abspath $(TOP_PARTITION)/rpe_engine.lef))
+	$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.2,$(abspath $(ENGINE_PHYSICAL)))
 
-# the routed top
-picture-top-routed: $(TOP_LAYOUT)/final/rpe_top.png
+# the routed top, reduced for the run records
+picture-top-routed: runs/pictures/rpe_top_routed.png
 $(TOP_LAYOUT)/final/rpe_top.png: $(TOP_LAYOUT)/final/rpe_top.odb flow/common/picture.tcl
-	$(call picture,$(TOP_LAYOUT)/final/rpe_top.def,$@,0.2,$(abspath $(TOP_PARTITION)/rpe_engine.lef))
+	$(call picture,$(TOP_LAYOUT)/final/rpe_top.def,$@,0.2,$(abspath $(ENGINE_PHYSICAL)))
+runs/pictures/rpe_top_routed.png: $(TOP_LAYOUT)/final/rpe_top.png
+	convert $< -resize 900x $@
 
 # trial global route of the top, with a congestion picture over the spine
 congestion-top: $(TOP_LAYOUT)/congestion/spine.png
@@ -101,4 +96,4 @@ $(TOP_LAYOUT)/congestion/overflow.rpt: $(TOP_LAYOUT)/place_detail/rpe_top.odb fl
 	$(top_environment) $(PNR) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1 || { tail -40 $(@D)/congestion.log; exit 1; }
 $(TOP_LAYOUT)/congestion/spine.png: $(TOP_LAYOUT)/congestion/overflow.rpt flow/common/picture.tcl
 	PICTURE_AREA="$$(cat $(@D)/spine_area.txt)" PICTURE_CONGESTION=M2-M7 \
-		$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.1,$(abspath $(TOP_PARTITION)/rpe_engine.lef))
+		$(call picture,$(TOP_LAYOUT)/place_detail/rpe_top.def,$@,0.1,$(abspath $(ENGINE_PHYSICAL)))

@@ -188,7 +188,14 @@ if {$level eq "rpe_top"} {
   set centre [microns [expr {[$north_east xMin] - [$north_west xMax]}]]
   set spine [microns [expr {[$north_west yMin] - [$south_west yMax]}]]
   figure "centre channel (um)" [format "%.2f" $centre] [expr {$centre >= 20.0 && $centre <= 22.0}] "(20, as its pins need)"
-  figure "spine height (um)" [format "%.2f" $spine] [expr {abs($spine - 56.0) <= 1.0}] "(56)"
+  figure "spine height (um)" [format "%.2f" $spine] [expr {abs($spine - 71.28) < 0.001}] "(71.28, 264 rows)"
+
+  # the partitions 2x2 about the centre channel and the spine
+  set engine_master [[[ord::get_db_block] findInst u_engine_0] getMaster]
+  set derived_width [expr {2 * [microns [$engine_master getWidth]] + 20.304}]
+  set derived_height [expr {2 * [microns [$engine_master getHeight]] + 71.28}]
+  figure "outline from the partitions (um)" [format "%.3f x %.3f" $derived_width $derived_height] \
+    [expr {abs([microns [$die dx]] - $derived_width) < 0.001 && abs([microns [$die dy]] - $derived_height) < 0.001}] "(equal to the die)"
 }
 
 # orientation by role
@@ -394,17 +401,25 @@ dict for {chain flops} $chain_flops {
 figure "chains ending on a synchronizer" [llength $bad_ends] [expr {[llength $bad_ends] == 0}]
 
 # links of the stitched chains in the netlist: scan_in to the first SI, each QN to
-# the next SI and the last QN to scan_out, through the repair's buffers
+# the next SI and the last QN to scan_out, through the repair's buffers and pairs of
+# inverters
 proc driver_through_buffers {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  set seen {}
+  set inverted 0
+  while {$net ni $seen} {
+    lappend seen $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
+    set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return [expr {$inverted ? "" : $net}]
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
     if {$net eq "NULL"} {

@@ -16,9 +16,7 @@ sdc = ["constraints/rpe_top.shift.sdc"]
 
 [[macro]]
 name = "rpe_engine"
-# the layout is made with a copy of the partition's abstract whose obstructions end at
-# its outline, as the layout stage writes it
-lef = "build/rpe_top/partition/rpe_engine.lef"
+lef = "build/rpe_engine/views/rpe_engine.lef"
 gds = "build/rpe_engine/final/rpe_engine.gds"
 lib = { slow = "build/rpe_engine/views/rpe_engine_slow.lib", typical = "build/rpe_engine/views/rpe_engine_typical.lib", fast = "build/rpe_engine/views/rpe_engine_fast.lib" }
 report = "build/signoff/rpe_engine/report.json"
@@ -42,6 +40,8 @@ model = ["sim/fakeram7_64x256.v"]
 # feed points standing for the chip's bumps, 50 um apart on the M9 straps of each
 # rail, VDD and VSS staggered by 25 um both ways
 [power]
+# the requirements' 1.2 mW per header table, added to its Liberty view's own figure
+macro_mw.fakeram7_64x256 = 1.2
 sources.VDD = [
   ["M9", 10.0, 19.07], ["M9", 10.0, 69.07], ["M9", 10.0, 119.07], ["M9", 10.0, 169.07], ["M9", 10.0, 219.07],
   ["M9", 60.0, 19.07], ["M9", 60.0, 69.07], ["M9", 60.0, 119.07], ["M9", 60.0, 169.07], ["M9", 60.0, 219.07],
@@ -97,3 +97,14 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# the die outline declared at RTL freeze (bb3231a), derived in the specification
+[[goal]]
+figure = "die_width_um"
+min = 530.927
+max = 530.929
+
+[[goal]]
+figure = "die_height_um"
+min = 241.919
+max = 241.921

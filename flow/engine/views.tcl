@@ -34,7 +34,35 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   set channel [open $folder/rpe_engine.lef]
   set text [read $channel]
   close $channel
+  set text [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+
+  # obstructions end at the outline
+  # the writer bloats them 0.023 um past the north and south edges, over the ends of
+  # the M5 pins, and the top's router then reaches no pin without a short
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "views: $folder/rpe_engine.lef has no SIZE"
+  }
+  set start [string first "\n  OBS" $text]
+  if {$start < 0} {
+    error "views: $folder/rpe_engine.lef has no obstructions"
+  }
+  set end [string first "\n  END" $text $start]
+  set clipped 0
+  set lines {}
+  foreach line [split [string range $text $start $end] "\n"] {
+    if {[regexp {^(\s*RECT\s+)([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)(.*)$} $line -> head x1 y1 x2 y2 tail]} {
+      set box [list [expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      if {$box ne [list $x1 $y1 $x2 $y2]} {
+        incr clipped
+      }
+      set line "$head[join $box { }]$tail"
+    }
+    lappend lines $line
+  }
+  set text [string replace $text $start $end [join $lines "\n"]]
+  puts "views: $clipped obstructions cut back to $width x $height"
+
   set channel [open $folder/rpe_engine.lef w]
-  puts -nonewline $channel [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
+  puts -nonewline $channel $text
   close $channel
 }

@@ -42,15 +42,25 @@ foreach inst $engines {
   $driver setLocation $x [expr {[$inst getOrient] eq "MX" ? $y + [ord::microns_to_dbu 1.0] : $y - [ord::microns_to_dbu 1.5]}]
   $driver setPlacementStatus PLACED
 
-  # a source buffer at the port keeps the four long branch wires off each other
+  # a source buffer at the port keeps the four long branch wires off each other, and a
+  # repeater where the branch leaves the centre channel for the spine keeps the edge at
+  # the driver within the slew limit
+  lassign [$driver getLocation] driver_x driver_y
+  set far [odb::dbNet_create $block "${name}_clock_far"]
+  $far setSigType CLOCK
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "${name}_clock_repeater"]
+  [$repeater findITerm Y] connect $far
+  [$driver findITerm A] connect $far
   set trunk [odb::dbNet_create $block "${name}_clock_trunk"]
   $trunk setSigType CLOCK
   set source [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] "${name}_clock_source"]
   [$source findITerm Y] connect $trunk
-  [$driver findITerm A] connect $trunk
+  [$repeater findITerm A] connect $trunk
   lassign [[$block findBTerm clk] getFirstPinLocation] found x y
   $source setLocation $x [expr {$y + [ord::microns_to_dbu 3.0]}]
   $source setPlacementStatus PLACED
+  $repeater setLocation $x $driver_y
+  $repeater setPlacementStatus PLACED
 }
 
 # clk, lite_clk and pt_clk trees

@@ -1,6 +1,7 @@
 source flow/top/corners.tcl
 source flow/common/stage.tcl
 source flow/top/clock.tcl
+source flow/top/ports.tcl
 load_stage route_detail
 set ::clock_tree_built 1
 read_constraints
@@ -8,6 +9,7 @@ set_propagated_clock [all_clocks]
 
 set folder $::env(LAYOUT_OUT)/final
 file mkdir $folder
+check_port_buffers {clk lite_clk pt_clk} $folder/ports.rpt
 save_stage final
 write_verilog -remove_cells [get_lib_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* TAPCELL_ASAP7_75t_R}] $folder/rpe_top.v
 
@@ -29,6 +31,20 @@ foreach clock {clk lite_clk pt_clk} {
   report_checks -path_delay min -scene fast -path_group $clock -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $folder/timing.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/timing.rpt
+
+# shift mode on the same wires
+set mission $::env(LAYOUT_SDC)
+set ::env(LAYOUT_SDC) $::env(LAYOUT_SHIFT_SDC)
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max > $folder/timing_shift.rpt
+report_tns >> $folder/timing_shift.rpt
+report_worst_slack -min >> $folder/timing_shift.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $folder/timing_shift.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/timing_shift.rpt
+set ::env(LAYOUT_SDC) $mission
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_clock_latency > $folder/clocks.rpt
 report_clock_skew >> $folder/clocks.rpt
@@ -64,3 +80,27 @@ check_antennas -report_file $folder/antenna.rpt
 # hand-off views
 write_sdc $folder/rpe_top.sdc
 write_abstract_lef -bloat_occupied_layers $folder/rpe_top.lef
+
+# obstructions end at the outline
+# the writer bloats them 0.023 um past the north and south edges, over the pins there
+set channel [open $folder/rpe_top.lef]
+set text [read $channel]
+close $channel
+if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+  error "final: $folder/rpe_top.lef has no SIZE"
+}
+set start [string first "\n  OBS" $text]
+if {$start < 0} {
+  error "final: $folder/rpe_top.lef has no obstructions"
+}
+set end [string first "\n  END" $text $start]
+set lines {}
+foreach line [split [string range $text $start $end] "\n"] {
+  if {[regexp {^(\s*RECT\s+)([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)(.*)$} $line -> head x1 y1 x2 y2 tail]} {
+    set line "$head[expr {max($x1, 0)}] [expr {max($y1, 0)}] [expr {min($x2, $width)}] [expr {min($y2, $height)}]$tail"
+  }
+  lappend lines $line
+}
+set channel [open $folder/rpe_top.lef w]
+puts -nonewline $channel [string replace $text $start $end [join $lines "\n"]]
+close $channel

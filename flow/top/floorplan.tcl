@@ -6,6 +6,15 @@ link_design rpe_top
 source $platform/setRC.tcl
 read_sdc $::env(LAYOUT_SDC)
 
+# no repairs against crosstalk
+# the router's repairs buffer nets that switching neighbours may throw, which no limit
+# or sign-off check asks for. on the pass-through crossing that put some 20,000
+# repeaters into the spine. the setting is kept in the database for every stage.
+if {![info exists ::env(LAYOUT_NO_NOISE_CURES)] || $::env(LAYOUT_NO_NOISE_CURES) eq ""} {
+  error "floorplan: no setting that turns off the repairs' noise cures (LAYOUT_NO_NOISE_CURES)"
+}
+{*}$::env(LAYOUT_NO_NOISE_CURES)
+
 source flow/common/scan_swap.tcl
 
 set block [ord::get_db_block]
@@ -16,14 +25,14 @@ if {[llength $engines] != 4 || [llength $header_tables] != 4} {
 }
 
 # outline from the partitions, the spine and the centre channel
-# the header tables stand upright (46.8 um tall), and the spine keeps 20.7 um of its
+# the header tables stand upright (46.8 um tall), and the spine keeps 24.48 um of its
 # height beside them free of macro blockage, in two strips above and below.
 set engine_master [[$block findInst [lindex $engines 0]] getMaster]
 set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
 # the channel puts the eastern partitions' M5 pins on the M5 tracks and the sites
 set centre_width 20.304
-set spine_height 67.50
+set spine_height 71.28
 set width [expr {2 * $engine_width + $centre_width}]
 set height [expr {2 * $engine_height + $spine_height}]
 set width [expr {round($width / 0.054) * 0.054}]
@@ -130,6 +139,19 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $width $y] -force_to_die_boundary
 }
 puts "pins: $bits pass-through bits on [llength $slots] places"
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+# the other pins keep clear of the M5 and M7 strap pairs that the grid puts over the
+# centre channel, with 0.1 um on each side. the pins are placed before the grid, and
+# pins beside the straps left the route with shorts at the channel's edges.
+set exclusions {}
+foreach {pitch offset low high} {5.4 1.35 -0.06 0.252 10.8 2.7 -0.272 1.136} {
+  for {set centre $offset} {$centre < $width} {set centre [expr {$centre + $pitch}]} {
+    if {$centre + $high < $engine_width || $centre + $low > $engine_width + $centre_width} {
+      continue
+    }
+    set range [format "%.3f-%.3f" [expr {$centre + $low - 0.1}] [expr {$centre + $high + 0.1}]]
+    lappend exclusions -exclude top:$range -exclude bottom:$range
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks {*}$exclusions
 
 save_stage floorplan

@@ -1,12 +1,21 @@
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
 source flow/top/passthrough.tcl
+source flow/top/ports.tcl
 load_stage place_global
 read_constraints
 route_crossing_high
 
 estimate_parasitics -placement
 repair_design
+
+# scan_en tree
+# both modes hold scan_en constant, and the repair leaves a constant net as it is, so
+# the case is lifted for a repair of its own
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_constraints
 hold_passthrough_stages
 
 detailed_placement
@@ -32,6 +41,7 @@ check_placement -verbose
 global_route -allow_congestion
 
 global_connect
+check_port_buffers {clk lite_clk pt_clk} $::env(LAYOUT_OUT)/place_detail/ports.rpt
 report_placed_timing place_detail
 report_routed_estimate place_detail
 file copy -force $::env(LAYOUT_OUT)/place_global/scan_chains.tsv $::env(LAYOUT_OUT)/place_detail/scan_chains.tsv

@@ -2,6 +2,7 @@ source flow/common/libraries.tcl
 source flow/common/stage.tcl
 source flow/top/passthrough.tcl
 source flow/top/scan_chains.tcl
+source flow/top/ports.tcl
 load_stage pdn
 read_constraints
 
@@ -25,6 +26,12 @@ set chains {
 file mkdir $::env(LAYOUT_OUT)/place_global
 stitch_scan_chains $chains $::env(LAYOUT_OUT)/place_global/scan_chains.tsv
 build_scan_enable_tree 20.0 12
+
+# port buffers, once the chains have taken their scan_in ports
+# they are kept from the repairs, which took out those of the resets and of three
+# scan inputs as buffers that gain no time
+buffer_bare_ports {clk lite_clk pt_clk} BUFx4_ASAP7_75t_R
+set_dont_touch [get_cells port_buffer_*]
 
 global_connect
 report_placed_timing place_global

@@ -1,6 +1,7 @@
 source flow/top/corners.tcl
 source flow/common/stage.tcl
 source flow/top/passthrough.tcl
+source flow/top/overflow.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -16,29 +17,34 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $folder/overflow_first.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# slew and load on the routes
+# the router leaves some of the crossing's nets below their layer range, and in R10
+# four of them, 100 to 163 um long behind small drivers, reached 320 to 341 ps once
+# extracted, so a fifth of each slew limit is kept in hand. hold read up to 7 ps worse
+# extracted than on the route, so 10 ps are kept in hand.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 10
+hold_passthrough_stages
+detailed_placement
+check_placement -verbose
+global_connect
+
+# slew, load and hold again on a route of the repaired placement, since the hold
+# buffers and the route after them move wires
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 10
 hold_passthrough_stages
 detailed_placement
 check_placement -verbose
 global_connect
 
 # the last route must leave no edge short of its tracks
-# the router reports the edges over the capacity that it was given, which is three
-# quarters of the tracks, so an edge is short only where its usage passes the tracks.
 file delete $folder/overflow.rpt
 global_route -allow_congestion -congestion_report_file $folder/overflow.rpt
-set short 0
-set over 0
-if {[file exists $folder/overflow.rpt]} {
-  set channel [open $folder/overflow.rpt]
-  foreach {all capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} [read $channel]] {
-    incr over
-    if {$usage > $capacity / 0.75} {
-      incr short
-    }
-  }
-  close $channel
-}
+lassign [count_overflow $folder/overflow.rpt] over short
 set channel [open $folder/overflow_summary.rpt w]
 puts $channel "gcell edges over three quarters of their tracks: $over"
 puts $channel "gcell edges short of their tracks: $short"

@@ -114,13 +114,24 @@ proc free_scan_inputs {} {
 }
 
 # scan_en tree
-# scan_en reaches every scan flop's SE and is held at 0 in mission mode. it is built
-# as two levels: one buffer for each tile of the die, and one driver for each group
-# of tile buffers, to keep the shift slew within limits.
+# scan_en reaches every scan flop's SE and the partitions' scan_en pins, and is held at
+# 0 in mission mode. a root buffer at the port drives the partitions and one driver for
+# each group of tile buffers, and each tile of the die has a buffer for its flops.
 proc build_scan_enable_tree {tile_size group_size} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set root [port_net scan_en]
+  set port [port_net scan_en]
+  set root [odb::dbNet_create $block scan_enable_root]
+  set root_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] scan_enable_root_buffer]
+  foreach iterm [$port getITerms] {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  [$root_buffer findITerm A] connect $port
+  [$root_buffer findITerm Y] connect $root
+  lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
+  $root_buffer setLocation $x [expr {$y + [ord::microns_to_dbu 2.0]}]
+  $root_buffer setPlacementStatus PLACED
   set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
   set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
   set tile [ord::microns_to_dbu $tile_size]
@@ -182,5 +193,5 @@ proc build_scan_enable_tree {tile_size group_size} {
     }
     incr groups
   }
-  puts "scan chains: scan_en drives $groups trunk buffers and $index tile buffers"
+  puts "scan chains: scan_en drives a root buffer, $groups trunk buffers and $index tile buffers"
 }
