@@ -147,7 +147,7 @@ Run K3 took the partition's final netlist, DEF and SPEF (netlist sha256 ``395e34
 Final netlists of both levels
 -----------------------------
 
-Run K5 took the top's final netlist and DEF (netlist sha256 ``c5b39c99...``), written from the RTL of 028e8f5 by a final stage whose extraction then stopped (``RCX-0577: 18 faults of the layout; no parasitics are kept``), so the top has no SPEF. The partition's results were those of K3, from the RTL before 028e8f5, so the pair mixes two versions of the partition's RTL, with the same ports. The chain lists were those that each level's detailed placement had written last, the top's with a ``scan_out`` column.
+Run K5 took the top's final netlist and DEF (netlist sha256 ``c5b39c99...``), written from the RTL of 028e8f5 by a final stage whose extraction then stopped on 18 faults of the layout and kept no parasitics, so the top has no SPEF. The partition's results were those of K3, from the RTL before 028e8f5, so the pair mixes two versions of the partition's RTL, with the same ports. The chain lists were those that each level's detailed placement had written last, the top's with a ``scan_out`` column.
 
 .. list-table::
    :header-rows: 1

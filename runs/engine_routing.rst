@@ -6,15 +6,11 @@ Runs E2 to E5 took the partition with upright macros through scan stitching, the
 Pins against the straps
 -----------------------
 
-The first detailed route left 18 markers that did not clear in 40 minutes of repair passes, all on M5 at the south edge::
-
-    Violations left: 6 Lef58EolKeepOut on M5, 6 Metal Spacing on M5, 6 Short on M5.
-      3 at ( 125.68 -0.02 ) - ( 125.86 0.08 ): pins or wires hemmed in by obstructions or supply wires
-      3 at ( 131.06 -0.02 ) - ( 131.23 0.08 ): pins or wires hemmed in by obstructions or supply wires
+The first detailed route left 18 markers that did not clear in 40 minutes of repair passes, all on M5 at the south edge: six end-of-line keep-out, six spacing and six short markers, in groups of three at x = 125.68 to 125.86 um and 131.06 to 131.23 um, y = -0.02 to 0.08 um (the router's summary is kept with the tools' log excerpts, run E2).
 
 The markers stand 5.38 um apart, at the VSS straps on M5. The pins had been placed in the floorplan stage, before the grid existed, so some pins lay on or beside a strap. The pins are now placed in the grid stage after the straps, which left 116 slots out, and at four-track spacing over the 52.08 um below the middle pair and its two channels. A scratch route with pins at two-track spacing had also left markers where the M4 access of neighbouring pins met. The next route closed with no marker.
 
-The first fill stage stopped with ``DPL-0050`` (no fillers for LVTN), because rows with LVT and SLVT cells need fillers of their own flavour. The stage now fills with the fillers of all three flavours.
+The first fill stage stopped because it found no fillers for the LVTN rows, since rows with LVT and SLVT cells need fillers of their own flavour. The stage now fills with the fillers of all three flavours.
 
 Congestion
 ----------

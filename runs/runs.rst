@@ -239,6 +239,66 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 edges short of tracks (1,514 over three quarters)
      - 29 to 47, not converging
      - 530.928 x 238.14
+   * - R7
+     - rpe_top
+     - working tree after d6425ee, spine 71.28 um, no crosstalk cures, port buffers
+     - detailed route, stopped after two iterations
+     - +62.0 (global route estimate)
+     - 0
+     - +2.2 (FF estimate)
+     - 0 edges short of tracks (152 over three quarters)
+     - not finished
+     - 530.928 x 241.92
+   * - R8
+     - rpe_top
+     - as R7
+     - detailed route
+     - +89.2 (estimate)
+     - 0
+     - +1.4 (FF estimate)
+     - 0 short (41 over three quarters)
+     - 19, pins against the straps
+     - 530.928 x 241.92
+   * - R9
+     - rpe_top
+     - as R8
+     - detailed route, stopped
+     - +74.5 (estimate)
+     - 0
+     - -1.1 (FF estimate)
+     - 0 short (42 over three quarters)
+     - not finished
+     - 530.928 x 241.92
+   * - R10
+     - rpe_top
+     - as R9, pins kept clear of the straps
+     - final and hand-off
+     - +66.4 (extracted)
+     - 0
+     - -0.4 (FF, extracted)
+     - 0 short (40 over three quarters)
+     - 0
+     - 530.928 x 241.92
+   * - R11
+     - rpe_top
+     - as R10, a trial change
+     - global route
+     - -23.7 (estimate)
+     - -28.1
+     - +5.2 (FF estimate)
+     - 0 short (195 over three quarters)
+     - not run
+     - 530.928 x 241.92
+   * - R12
+     - rpe_top
+     - working tree after d6425ee (committed 6f14dd5)
+     - final, views, GDS, hand-off
+     - +90.3 on pt_clk, +146.2 on clk (extracted)
+     - 0
+     - -0.6 (FF, sign-off, two pt_in ports)
+     - 0 short (42 over three quarters)
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -254,5 +314,6 @@ Records
    engine_upright_macros
    engine_routing
    top_routed
+   top_closure
    checks_first
    signoff_engine

@@ -6,15 +6,9 @@ Runs R7 to R12 continue the top from run R6 (see the record of the top through r
 Repeaters on the crossing
 -------------------------
 
-In R6 the setup repair on the global route ended with a row that added 20,072 buffers, though it had found no setup violation::
+In R6 the setup repair on the global route inserted 20,072 buffers, though it had found no setup violation (its last report lines are kept with the tools' log excerpts, run R6).
 
-    30f |       0 |    1066 |        0 |      0 |    41 |    +0.1% |    8.000 |        0.0 |      0 | u_passthrough.pt_out\[427\]$_DFF_P_/D
-    final |       0 |   13791 |    20072 |      0 |    41 |    +1.8% |   25.151 |        0.0 |      0 | scan_out[9]
-    [INFO RSZ-0040] Inserted 20072 buffers.
-
-R6's global-route database held 19,993 ``load_slew`` buffers, 19,335 of them in the spine. The bit ``first_stage[115]`` to ``pt_out[115]`` passed eleven of them, each driving 40 to 60 um of wire (5 to 10 fF), and still met setup by 335 ps, so neither slew nor setup asked for them. The placement stage of R6 names what did::
-
-    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 113.201. 2759 pin(s) have such: rebuffer7604/A has 379.534. A stronger driver or a buffer cures it.
+R6's global-route database held 19,993 ``load_slew`` buffers, 19,335 of them in the spine. The bit ``first_stage[115]`` to ``pt_out[115]`` passed eleven of them, each driving 40 to 60 um of wire (5 to 10 fF), and still met setup by 335 ps, so neither slew nor setup asked for them. The placement stage of R6 warned that 2,759 pins could be disturbed by switching neighbours and that a stronger driver or a buffer would cure each (the warning is kept with the tools' log excerpts).
 
 These are the router's cures against crosstalk. The long parallel wires of the crossing were cut into short pieces so that no neighbour could disturb them. No constraint and no sign-off check asks for that. Two repairs were tried outside the flow on R6's clock-tree database, each with the global route of that stage:
 
@@ -34,7 +28,7 @@ These are the router's cures against crosstalk. The long parallel wires of the c
      - 0
      - -16.0, 4,517 pins still reported as disturbed
 
-From R7 on, the floorplan turns those cures off, and the setting is kept in the database for every later stage. No stage since has reported RSZ-9976. The crossing's nets were priced on their own layers already (the global-route estimate follows the routes, and 94% of the crossing's guide length lay on M6 and M7 in R6's trial route), so their resistance and capacitance needed no change. Their repeaters are left to slew and setup repair. On R10's global route, a trace from each first-stage flop through buffers and inverters to its second-stage flop finds four to six cells on 531 of the 544 bits and fewer on the rest, with the longest gap between cells 164 um. The repeaters are not placed at planned, even spacings.
+From R7 on, the floorplan turns those cures off, and the setting is kept in the database for every later stage. No stage since has given that warning. The crossing's nets were priced on their own layers already (the global-route estimate follows the routes, and 94% of the crossing's guide length lay on M6 and M7 in R6's trial route), so their resistance and capacitance needed no change. Their repeaters are left to slew and setup repair. On R10's global route, a trace from each first-stage flop through buffers and inverters to its second-stage flop finds four to six cells on 531 of the 544 bits and fewer on the rest, with the longest gap between cells 164 um. The repeaters are not placed at planned, even spacings.
 
 Spine
 -----
@@ -70,7 +64,6 @@ R8's detailed route ended after seven rounds and 14 minutes with 19 markers, all
     violation type: Short
         srcs: net:s_axil_rdata[4] net:VSS
         bbox = (260.6880, 0.0000) - (260.7120, 0.0840) on Layer M5
-    [WARNING DRT-9910] 19 violations are left after 7 rounds; this call does not close the route.
 
 The pins are placed in the floorplan, before the power grid, and several stood beside or between the M5 strap pairs (at x = 260.55, 265.95 and 271.35 um) and under the M7 pairs. The floorplan now keeps the pins 0.1 um clear of every strap pair over the channel.
 

@@ -6,10 +6,7 @@ The partition grew to 255.312 x 85.32 um when its two 256x128 macros stood uprig
 Repeaters in the strips (R1)
 ----------------------------
 
-In R1 the pass-through stages stood at the ends of the spine and the header tables just inside them, so the crossing ran over the tables. No repeater can stand on a table, and the timing-driven placer kept each chain straight from the strip where it first found room. Of the crossing's drivers between x = 150 and 400 um, 902 stood at y = 85 to 95 um and 975 at y = 140 to 150 um, the two strips beside the tables, against about 300 in the 47 um between them. Global routing reported no overflow, but detailed routing stopped after two starts::
-
-    [INFO DRT-0199]   Number of violations = 89618.
-    [WARNING DRT-9910] 89618 violations are left after 2 rounds; this layout does not close.
+In R1 the pass-through stages stood at the ends of the spine and the header tables just inside them, so the crossing ran over the tables. No repeater can stand on a table, and the timing-driven placer kept each chain straight from the strip where it first found room. Of the crossing's drivers between x = 150 and 400 um, 902 stood at y = 85 to 95 um and 975 at y = 140 to 150 um, the two strips beside the tables, against about 300 in the 47 um between them. Global routing reported no overflow, but detailed routing stopped after two rounds with 89,618 violations left (its report lines are kept with the tools' log excerpts, run R1).
 
 Of these, 58,632 were shorts and 64,918 lay on M6, in two bands at y = 88 to 96 um and 140 to 150 um. The trial route had filled M6 in the strips to the last track, and every repeater there also needs a via stack to M6.
 
@@ -34,10 +31,7 @@ With the routed views the partition's clock pin has an insertion delay of 244 ps
 Pins at the die's edges (R5, R6)
 --------------------------------
 
-R5 left 120 violations after four rounds of detailed routing, 27 of them shorts, most at the die's edges where the pass-through pins and the centre channel's pins stood on neighbouring tracks. Extraction then refused the layout::
-
-    [WARNING RCX-0572] Net s_axis_tdata[26] touches metal of another net.
-    [ERROR RCX-0577] 18 faults of the layout; no parasitics are kept.
+R5 left 120 violations after four rounds of detailed routing, 27 of them shorts, most at the die's edges where the pass-through pins and the centre channel's pins stood on neighbouring tracks. Extraction then refused the layout, because 18 nets, ``s_axis_tdata[26]`` among them, touched the metal of another net, and kept no parasitics (the report lines are kept with the tools' log excerpts, run R5).
 
 A second detailed route of R5's wires with another seed, run outside the flow, went down to 59 violations and ended at 155, so it was not kept as a stage. In R6 the floorplan places the pass-through pins itself, on every second M6 track clear of the straps and every second M4 track in the strips, and every other pin at two-track spacing.
 
