@@ -317,3 +317,4 @@ Records
    top_closure
    checks_first
    signoff_engine
+   checks_final

@@ -73,16 +73,18 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
+to = ["u_core_reset.stages"]
 modes = ["func"]
-reason = "core reset, asynchronous at its pin, two-flop synchronizer on clk"
+reason = "core reset, asynchronous at its pin, asserted at once and released through a two-flop synchronizer on clk"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["lite_rst_n"]
+to = ["u_lite_reset.stages"]
 modes = ["func"]
-reason = "AXI4-Lite reset, asynchronous at its pin, two-flop synchronizer on lite_clk"
+reason = "AXI4-Lite reset, asynchronous at its pin, asserted at once and released through a two-flop synchronizer on lite_clk"
 
 [[crossing]]
 scheme = "other"
@@ -108,3 +110,13 @@ max = 530.929
 figure = "die_height_um"
 min = 241.919
 max = 241.921
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers and table words are 32 bits and word aligned, and the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every write is a full word, so the interface specification ignores the write strobes"
