@@ -317,4 +317,5 @@ Records
    top_closure
    checks_first
    signoff_engine
+   signoff_top
    checks_final
