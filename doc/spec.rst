@@ -31,14 +31,14 @@ Levels and names
      - ``rpe_top``
      - 1
      - ``rpe_top``
-     - 18,000 cells, 4 macros
+     - 27,000 cells, 4 macros
    * - scan engine partition
      - ``rpe_engine``
      - ``u_engine_0`` to ``u_engine_3``
      - ``rpe_engine``
-     - 25,000 cells, 12 macros
+     - 18,000 cells, 12 macros
 
-The block holds about 118,000 placed cells (4 x 25,000 + 18,000) and 52 macros (4 x 12 + 4). The four engines are identical hardened copies of one partition, instantiated with no parameter override. An engine carries no engine number of its own, and the top adds it to each alert.
+The block holds about 99,000 synthesized cells (4 x 18,000 + 27,000) and 52 macros (4 x 12 + 4). The sizes are those of the first synthesis at ``GROUPS`` = 8. The plan estimated 25,000 cells for an engine and 18,000 for the top, about 118,000 in all. The engine came out smaller because its tables, states and bitmaps sit in its twelve macros and ``GROUPS`` can't rise above 8. The top came out larger because the estimate left out most of the header queues (three vectors per engine and two waiting places), the steering queues and the 1,088 flops of the pass-through. Synthesis gave 17,592 to 18,108 cells per engine and 26,421 to 26,581 for the top, about 97,000 in all. The four engines are identical hardened copies of one partition, instantiated with no parameter override. An engine carries no engine number of its own, and the top adds it to each alert.
 
 Units of the top
 ----------------

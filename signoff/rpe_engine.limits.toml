@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 25,000 cells of one engine
-cells = 50000
+# planned size of one engine at GROUPS = 8, corrected from the first synthesis
+# (estimate 25,000; 17,592 to 18,108 synthesized)
+cells = 18000
 
 [limits]
 # 3% per rail in all, shared with the top's 2.0%

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 18,000 cells of the top's own logic
-cells = 36000
+# planned size of the top's own logic, corrected from the first synthesis
+# (estimate 18,000; 26,421 to 26,581 synthesized)
+cells = 27000
 
 [limits]
 # 3% per rail in all, shared with the engine's 1.0%
@@ -101,3 +102,8 @@ min = 4.0
 [[goal]]
 figure = "bench_decision_cycles"
 max = 16.0
+
+# die outline fixed at RTL freeze (530.928 x 241.92 um), derived in the specification
+[[goal]]
+figure = "die_area_um2"
+max = 128443.0
