@@ -92,7 +92,7 @@ ENGINE_HANDOFF := $(BUILD)/handoff/rpe_engine
 handoff-engine: engine-views $(ENGINE_FINAL)/rpe_engine.gds
 	rm -rf $(ENGINE_HANDOFF) && mkdir -p $(ENGINE_HANDOFF)
 	cp $(ENGINE_FINAL)/rpe_engine.gds $(ENGINE_FINAL)/rpe_engine.def $(ENGINE_VIEWS)/rpe_engine.lef \
-		$(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rpe_engine_$(corner).lib $(ENGINE_FINAL)/rpe_engine_$(corner).spef) \
+		$(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rpe_engine_$(corner).lib $(ENGINE_VIEWS)/rpe_engine_$(corner)_clock.txt $(ENGINE_FINAL)/rpe_engine_$(corner).spef) \
 		$(ENGINE_FINAL)/rpe_engine.v $(ENGINE_FINAL)/rpe_engine_supplies.v $(ENGINE_LAYOUT)/place_global/scan_chains.tsv \
 		constraints/rpe_engine.func.sdc constraints/rpe_engine.shift.sdc flow/cells/cell_list.tcl $(ENGINE_HANDOFF)/
 	cp $(ENGINE_NETLIST) $(ENGINE_HANDOFF)/rpe_engine_synth.v

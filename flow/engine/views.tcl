@@ -27,6 +27,29 @@ set_propagated_clock [all_clocks]
 report_clock_latency
 write_timing_model -library_name rpe_engine_$::env(VIEW_CORNER) $folder/rpe_engine_$::env(VIEW_CORNER).lib
 
+# mean insertion delay of the registers, which the top aims its branches at
+# the model's clock tree path is the latest sink's, some 30 ps beyond the registers'
+# mean, so a top that aimed at it clocked the partitions early. it is read with the
+# 40 ps edge that the top's branch drivers give, after the model has been written.
+set_input_transition 40 [get_ports clk]
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {[string match fakeram* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+    continue
+  }
+  lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+if {[llength $arrivals] == 0} {
+  error "views: no register on clk"
+}
+set channel [open $folder/rpe_engine_$::env(VIEW_CORNER)_clock.txt w]
+puts $channel "edge_ps 40"
+puts $channel "registers [llength $arrivals]"
+puts $channel [format "mean_ps %.2f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $channel [format "min_ps %.2f" [tcl::mathfunc::min {*}$arrivals]]
+puts $channel [format "max_ps %.2f" [tcl::mathfunc::max {*}$arrivals]]
+close $channel
+
 # the partition is closed to the top below M7, since its own wires reach M5 and its
 # straps M6. the southern copies are placed mirrored, which the abstract must allow.
 if {$::env(VIEW_CORNER) eq "slow"} {
