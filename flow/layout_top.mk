@@ -1,7 +1,8 @@
-.PHONY: route-top final-top gds-top views-top handoff-top picture-top-routed
+.PHONY: route-top eco-top final-top gds-top views-top handoff-top picture-top-routed
 
 layout-top: $(TOP_LAYOUT)/place_detail/rpe_top.odb
 route-top: $(TOP_LAYOUT)/route_detail/rpe_top.odb
+eco-top: $(TOP_LAYOUT)/eco/rpe_top.odb
 final-top: $(TOP_LAYOUT)/final/rpe_top.odb
 
 # the partition's views: the routed ones once they exist, else the placed abstract.
@@ -9,7 +10,7 @@ final-top: $(TOP_LAYOUT)/final/rpe_top.odb
 # for the top rebuilds the partition.
 ENGINE_VIEW_FOLDER := $(ENGINE_LAYOUT)/views
 ENGINE_TIMING := $(if $(wildcard $(ENGINE_VIEW_FOLDER)/rpe_engine_slow.lib),$(ENGINE_VIEW_FOLDER),$(patsubst %/,%,$(dir $(ENGINE_ABSTRACT))))
-ENGINE_TIMING_VIEWS := $(wildcard $(ENGINE_TIMING)/rpe_engine_*.lib)
+ENGINE_TIMING_VIEWS := $(wildcard $(ENGINE_TIMING)/rpe_engine_*.lib $(ENGINE_TIMING)/rpe_engine_*_clock.txt)
 ENGINE_PHYSICAL := $(if $(wildcard $(ENGINE_VIEW_FOLDER)/rpe_engine.lef),$(ENGINE_VIEW_FOLDER)/rpe_engine.lef,$(ENGINE_ABSTRACT))
 ENGINE_GDS := $(ENGINE_LAYOUT)/final/rpe_engine.gds
 
@@ -34,8 +35,9 @@ $(eval $(call layout_stage,top,place_detail,$(TOP_LAYOUT)/place_global/rpe_top.o
 $(eval $(call layout_stage,top,cts,$(TOP_LAYOUT)/place_detail/rpe_top.odb,$(TOP_TIMING_SCRIPTS) $(TOP_LAYOUT_SCRIPTS)))
 $(eval $(call layout_stage,top,route_global,$(TOP_LAYOUT)/cts/rpe_top.odb,$(TOP_TIMING_SCRIPTS) $(TOP_LAYOUT_SCRIPTS)))
 $(eval $(call layout_stage,top,route_detail,$(TOP_LAYOUT)/route_global/rpe_top.odb,$(TOP_TIMING_SCRIPTS)))
-$(eval $(call layout_stage,top,final,$(TOP_LAYOUT)/route_detail/rpe_top.odb,$(TOP_TIMING_SCRIPTS)))
-$(foreach stage,place_global place_detail cts route_global route_detail final,$(eval top_$(stage)_inputs += $(ENGINE_TIMING_VIEWS)))
+$(eval $(call layout_stage,top,eco,$(TOP_LAYOUT)/route_detail/rpe_top.odb,$(TOP_TIMING_SCRIPTS) flow/top/passthrough.tcl))
+$(eval $(call layout_stage,top,final,$(TOP_LAYOUT)/eco/rpe_top.odb,$(TOP_TIMING_SCRIPTS)))
+$(foreach stage,place_global place_detail cts route_global route_detail eco final,$(eval top_$(stage)_inputs += $(ENGINE_TIMING_VIEWS)))
 
 $(TOP_LAYOUT)/final/rpe_top.def $(TOP_LAYOUT)/final/rpe_top.v $(TOP_LAYOUT)/final/rpe_top_slow.spef \
 	$(TOP_LAYOUT)/final/rpe_top_fast.spef $(TOP_LAYOUT)/final/rpe_top.sdc $(TOP_LAYOUT)/final/rpe_top.lef: \
@@ -52,15 +54,15 @@ TOP_GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach memory,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef) \
 	$(ENGINE_PHYSICAL)
-# the routed database is the final one's but for parasitics and reports, so its
-# layout is merged as soon as routing ends
+# the ECO's database is the final one's but for parasitics and reports, so its
+# layout is merged as soon as the ECO ends
 gds-top: $(TOP_LAYOUT)/final/rpe_top.gds
-top_gds_inputs := flow/top/merge_gds.py $(TOP_LAYOUT)/route_detail/rpe_top.def $(TOP_CELL_GDS) $(wildcard $(ENGINE_GDS)) $(TOP_GDS_LEFS)
+top_gds_inputs := flow/top/merge_gds.py $(TOP_LAYOUT)/eco/rpe_top.def $(TOP_CELL_GDS) $(wildcard $(ENGINE_GDS)) $(TOP_GDS_LEFS)
 top_gds_settings := $(TOP_PYTHON) $(ENGINE_GDS)
-$(STAMPS)/top_gds.sha: $(TOP_LAYOUT)/route_detail/rpe_top.odb
+$(STAMPS)/top_gds.sha: $(TOP_LAYOUT)/eco/rpe_top.odb
 $(TOP_LAYOUT)/final/rpe_top.gds: $(STAMPS)/top_gds.sha
 	mkdir -p $(@D)
-	$(TOP_PYTHON) flow/top/merge_gds.py $(TOP_LAYOUT)/route_detail/rpe_top.def "$(TOP_CELL_GDS) $(ENGINE_GDS)" $@ $(TOP_GDS_LEFS) \
+	$(TOP_PYTHON) flow/top/merge_gds.py $(TOP_LAYOUT)/eco/rpe_top.def "$(TOP_CELL_GDS) $(ENGINE_GDS)" $@ $(TOP_GDS_LEFS) \
 		> $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
 
 # hand-off views in one folder

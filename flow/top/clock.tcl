@@ -80,36 +80,16 @@ proc undo_clock_root_delay {buffer} {
   odb::dbNet_destroy $tree
 }
 
-# insertion delay of a partition's clock pin, from its timing view
-# a view without a tree gives one figure, a view with a tree a table by the slew at
-# the pin, which is read here at the given slew
-proc view_insertion_delay {path pin slew} {
+# mean insertion delay of a partition's registers at a 40 ps edge on its clock pin,
+# as its views stage measured it
+proc partition_register_insertion {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} {
-    error "clock: $path has no pin $pin"
+  if {![regexp {edge_ps 40\s} $text] || ![regexp {mean_ps ([-0-9.]+)} $text -> mean]} {
+    error "clock: $path gives no mean insertion delay at a 40 ps edge"
   }
-  set group [string range $text $start end]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(([A-Za-z0-9_]+)\) \{\s*values\("([-0-9.,]+)"\)} $group -> template values]} {
-    error "clock: $path gives $pin no max_clock_tree_path"
-  }
-  set values [split $values ,]
-  if {$template eq "scalar"} {
-    return [lindex $values 0]
-  }
-  set head [string first "lu_table_template($template)" $text]
-  if {$head < 0 || ![regexp {index_1\("([-0-9.,]+)"\)} [string range $text $head [expr {$head + 400}]] -> index]} {
-    error "clock: $path has no template $template"
-  }
-  set index [split $index ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  set x0 [lindex $index [expr {$i - 1}]]
-  set x1 [lindex $index $i]
-  set y0 [lindex $values [expr {$i - 1}]]
-  set y1 [lindex $values $i]
-  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  return $mean
 }
 
 # a buffer ahead of a pin, on the pin's side of its net
@@ -157,7 +137,7 @@ proc register_arrival {clock} {
 # delays a branch until its clock reaches the pin at the target, within 5 ps
 # each round tries every cell of the list at the head of the branch and keeps the
 # one that leaves the smallest gap, so long gaps take the slowest cells first.
-proc match_branch {pin_name clock target head cells prefix} {
+proc match_branch {pin_name clock target head cells prefix {estimate -placement}} {
   for {set index 0} {$index < 32} {incr index} {
     set gap [expr {$target - [rising_arrival [get_pins $pin_name] $clock]}]
     if {$gap <= 5.0} {
@@ -166,7 +146,7 @@ proc match_branch {pin_name clock target head cells prefix} {
     set chosen ""
     foreach master $cells {
       set buffer [insert_ahead $head $master ${prefix}_$index]
-      estimate_parasitics -placement
+      estimate_parasitics $estimate
       set after [expr {$target - [rising_arrival [get_pins $pin_name] $clock]}]
       if {$chosen eq "" || abs($after) < abs($best)} {
         set chosen $master
@@ -178,7 +158,133 @@ proc match_branch {pin_name clock target head cells prefix} {
       return $gap
     }
     set head [[insert_ahead $head $chosen ${prefix}_$index] findITerm A]
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
   }
   return [expr {$target - [rising_arrival [get_pins $pin_name] $clock]}]
+}
+
+# lite_clk matched to clk at the configuration crossing
+# the chip aligns the two clocks only at the ports, so the shorter tree is delayed at
+# its root by buffers until both reach the crossing's registers within 5 ps. each
+# round takes the cell of the list that leaves the smallest gap.
+proc match_crossing {crossing cells estimate tag} {
+  for {set index 0} {$index < 30} {incr index} {
+    lassign [crossing_arrivals $crossing] clk_arrival lite_arrival
+    set gap [expr {$clk_arrival - $lite_arrival}]
+    puts [format "clock: at the crossing clk %.1f ps, lite_clk %.1f ps, apart %.1f ps" $clk_arrival $lite_arrival $gap]
+    if {abs($gap) <= 5.0} {
+      return $gap
+    }
+    set port [expr {$gap > 0 ? "lite_clk" : "clk"}]
+    set chosen ""
+    foreach master $cells {
+      set buffer [delay_clock_root $port $master ${tag}_$index]
+      estimate_parasitics $estimate
+      lassign [crossing_arrivals $crossing] clk_after lite_after
+      set after [expr {$clk_after - $lite_after}]
+      if {$chosen eq "" || abs($after) < abs($best)} {
+        set chosen $master
+        set best $after
+      }
+      undo_clock_root_delay $buffer
+    }
+    if {abs($best) >= abs($gap)} {
+      return $gap
+    }
+    delay_clock_root $port $chosen ${tag}_$index
+    estimate_parasitics $estimate
+  }
+  return $gap
+}
+
+# lateness of each partition's registers against the top's, in ps
+proc partition_lateness {engines insertion} {
+  set register_mean [register_arrival clk]
+  set lateness {}
+  foreach inst $engines {
+    set name [$inst getName]
+    dict set lateness $name [expr {[rising_arrival [get_pins $name/clk] clk] + $insertion - $register_mean}]
+  }
+  return $lateness
+}
+
+# the registers' tree delayed at its root until no partition is more than 5 ps late
+# a branch's long wire read 4 to 18 ps slower on routes than on the placement
+# estimate, and the registers 8 ps faster, so the aim is taken again on a route.
+proc delay_registers_to_partitions {engines insertion cells branch_sources estimate tag} {
+  for {set index 0} {$index < 16} {incr index} {
+    set lateness [partition_lateness $engines $insertion]
+    set latest [tcl::mathfunc::max {*}[dict values $lateness]]
+    puts "clock: partitions late by [join [lmap {name value} $lateness {format "%s %.1f" $name $value}] {, }] ps"
+    if {$latest <= 5.0} {
+      return $lateness
+    }
+    set chosen ""
+    foreach master $cells {
+      set buffer [delay_clock_root clk $master ${tag}_$index $branch_sources]
+      estimate_parasitics $estimate
+      set after [tcl::mathfunc::max {*}[dict values [partition_lateness $engines $insertion]]]
+      if {$chosen eq "" || abs($after) < abs($best)} {
+        set chosen $master
+        set best $after
+      }
+      undo_clock_root_delay $buffer
+    }
+    if {abs($best) >= abs($latest)} {
+      break
+    }
+    delay_clock_root clk $chosen ${tag}_$index $branch_sources
+    estimate_parasitics $estimate
+  }
+  return [partition_lateness $engines $insertion]
+}
+
+# the size of each cell of a list that brings a gap nearest zero, one cell at a time
+# only sizes change, so every wire keeps its extracted parasitics. gap_script gives
+# the gap in ps at the present sizes.
+proc trim_by_sizing {insts masters gap_script} {
+  set gap [uplevel #0 $gap_script]
+  foreach inst $insts {
+    set name [$inst getName]
+    set kept [[$inst getMaster] getName]
+    set best $gap
+    foreach master $masters {
+      replace_cell $name $master
+      set after [uplevel #0 $gap_script]
+      if {abs($after) < abs($best)} {
+        set kept $master
+        set best $after
+      }
+    }
+    replace_cell $name $kept
+    set gap $best
+  }
+  return $gap
+}
+
+# the driver and delay cells of a partition's branch, whose wires are short
+# the long wires' repeaters are left at their size, for the clock slew
+proc branch_cells {engine} {
+  set block [ord::get_db_block]
+  set cells {}
+  set driver [[[$block findInst $engine] findITerm clk] getNet]
+  set driver [$driver getFirstOutput]
+  while {$driver ne "NULL" && [$driver getInst] ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    if {[string match *_clock_driver [[$driver getInst] getName]] || [string match *_delay_* [[$driver getInst] getName]]} {
+      lappend cells [$driver getInst]
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $cells
+}
+
+# the root delay cells that lite_clk's tree has from the crossing match
+proc root_delay_cells {port} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${port}_match_buffer_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
 }

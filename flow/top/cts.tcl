@@ -83,13 +83,33 @@ foreach entry $tables {
     }
     lassign [$clock_pin getAvgXY] found px py
     set d [expr {abs($px - $x) + abs($py - $y)}]
-    if {$nearest eq "" || $d < $distance} {
+    if {$nearest ne "" && $d >= $distance} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set nearest $net
+      set leaf [$driver getInst]
       set distance $d
     }
   }
-  $pin connect $nearest
-  puts [format "clock: [[$pin getInst] getName] joined to [$nearest getName], %.1f um away" [ord::dbu_to_microns $distance]]
+  if {$nearest eq ""} {
+    error "clock: no buffered register leaf for [[$pin getInst] getName]"
+  }
+
+  # a leaf buffer of its own, beside the leaf that drives that register
+  # joined straight to the leaf net, a table's pin and wire slowed the edge at that
+  # leaf's registers to 72 ps at TT, against the 60 ps limit
+  set table [$pin getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "[$table getName]_clock_leaf"]
+  set branch [odb::dbNet_create $block "[$table getName]_clock"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: [$table getName] has a leaf buffer [[$leaf getMaster] getName] beside the leaf of [$nearest getName], %.1f um away" [ord::dbu_to_microns $distance]]
 }
 
 set clock_root [[$block findBTerm clk] getNet]
@@ -102,8 +122,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # partition branches
-# the branch drivers give the partition's clock pin edges of about 40 ps
-set insertion [view_insertion_delay $::env(ENGINE_TIMING)/rpe_engine_slow.lib clk 40.0]
+# the branch drivers give the partition's clock pin edges of about 40 ps. the aim is
+# the mean of the partition's registers, not the model's clock tree path, which is
+# its latest sink's.
+set insertion [partition_register_insertion $::env(ENGINE_TIMING)/rpe_engine_slow_clock.txt]
 
 # the registers' tree is delayed at its root until the partitions' own tree can
 # follow it, since a branch cannot arrive earlier than its wire from the port allows
@@ -131,38 +153,9 @@ foreach inst $engines {
 }
 
 # lite_clk matched to clk at the configuration crossing
-# the chip aligns the two clocks only at the ports, so the shorter tree is delayed at
-# its root by buffers until both reach the crossing's registers within 10 ps.
-set crossing [concat [crossing_clock_pins clk lite_clk] [crossing_clock_pins lite_clk clk]]
-set crossing [lsort -unique $crossing]
+set crossing [lsort -unique [concat [crossing_clock_pins clk lite_clk] [crossing_clock_pins lite_clk clk]]]
 puts "clock: [llength $crossing] register clock pins at the clk and lite_clk crossing"
-set index 0
-while 1 {
-  lassign [crossing_arrivals $crossing] clk_arrival lite_arrival
-  set gap [expr {$clk_arrival - $lite_arrival}]
-  puts [format "clock: at the crossing clk %.1f ps, lite_clk %.1f ps, apart %.1f ps" $clk_arrival $lite_arrival $gap]
-  if {abs($gap) <= 5.0 || $index >= 30} {
-    break
-  }
-  set port [expr {$gap > 0 ? "lite_clk" : "clk"}]
-
-  # the largest delay of the list that does not overshoot, one at a time
-  set chosen ""
-  foreach master $match_cells {
-    set buffer [delay_clock_root $port $master $index]
-    estimate_parasitics -placement
-    lassign [crossing_arrivals $crossing] clk_after lite_after
-    set after [expr {$clk_after - $lite_after}]
-    if {$chosen eq "" || abs($after) < abs($best)} {
-      set chosen $master
-      set best $after
-    }
-    undo_clock_root_delay $buffer
-  }
-  delay_clock_root $port $chosen $index
-  estimate_parasitics -placement
-  incr index
-}
+match_crossing $crossing $match_cells -placement crossing
 
 # constraints again on the built tree, so that port budgets count from it
 set ::clock_tree_built 1
@@ -174,7 +167,7 @@ estimate_parasitics -placement
 # setup at the slow corner, hold at the fast one
 report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_count 1 -digits 1 > $::env(LAYOUT_OUT)/cts_hold_before.rpt
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 
 # hold in shift, where each flop's SI is timed from the previous flop of its chain

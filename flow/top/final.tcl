@@ -2,7 +2,8 @@ source flow/top/corners.tcl
 source flow/common/stage.tcl
 source flow/top/clock.tcl
 source flow/top/ports.tcl
-load_stage route_detail
+source flow/top/passthrough.tcl
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -31,6 +32,7 @@ foreach clock {clk lite_clk pt_clk} {
   report_checks -path_delay min -scene fast -path_group $clock -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $folder/timing.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $folder/timing.rpt
+report_crossing $folder/crossing.rpt
 
 # shift mode on the same wires
 set mission $::env(LAYOUT_SDC)

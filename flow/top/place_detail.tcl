@@ -32,7 +32,10 @@ optimize_mirroring
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup
+# the crossing's planned repeaters are only sized. given a free hand, the setup repairs
+# swapped them for pairs of small inverters, which left the crossing's worst bits at
+# 230 to 280 ps of slew
+repair_timing -setup -skip_buffer_removal
 hold_passthrough_stages
 detailed_placement
 check_placement -verbose

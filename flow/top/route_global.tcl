@@ -2,6 +2,7 @@ source flow/top/corners.tcl
 source flow/common/stage.tcl
 source flow/top/passthrough.tcl
 source flow/top/overflow.tcl
+source flow/top/clock.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -16,7 +17,29 @@ file mkdir $folder
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $folder/overflow_first.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+
+# partitions and the configuration crossing aimed again on the routes
+set engines {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rpe_engine"} {
+    lappend engines $inst
+  }
+}
+set branch_sources [lmap inst $engines {string cat [$inst getName] _clock_source}]
+set insertion [partition_register_insertion $::env(ENGINE_TIMING)/rpe_engine_slow_clock.txt]
+set match_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+delay_registers_to_partitions $engines $insertion $match_cells $branch_sources -global_routing route_tree
+set target [expr {[register_arrival clk] - $insertion}]
+foreach inst $engines {
+  set name [$inst getName]
+  set driver [[ord::get_db_block] findInst ${name}_clock_driver]
+  set gap [match_branch $name/clk clk $target [$driver findITerm A] $match_cells ${name}_clock_route_delay -global_routing]
+  puts [format "clock: $name/clk %.1f ps from its aim on the route" $gap]
+}
+set crossing [lsort -unique [concat [crossing_clock_pins clk lite_clk] [crossing_clock_pins lite_clk clk]]]
+match_crossing $crossing $match_cells -global_routing route_crossing
+
+repair_timing -setup -skip_buffer_removal
 
 # slew and load on the routes
 # the router leaves some of the crossing's nets below their layer range, and in R10

@@ -113,23 +113,23 @@ proc free_scan_inputs {} {
   puts "scan chains: SE and SI of $count flops freed for placement"
 }
 
-# scan_en tree
-# scan_en reaches every scan flop's SE and the partitions' scan_en pins, and is held at
-# 0 in mission mode. a root buffer at the port drives the partitions and one driver for
-# each group of tile buffers, and each tile of the die has a buffer for its flops.
-proc build_scan_enable_tree {tile_size group_size} {
+# buffer tree of a port held constant in mission mode
+# a root buffer at the port drives the pins left on the port's net, such as the
+# partitions' pins, and one trunk buffer for each group of tile buffers. each tile of
+# the die has a buffer for the given pins in it, placed at their centre.
+proc build_port_tree {port_name pins prefix tile_size group_size} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set port [port_net scan_en]
-  set root [odb::dbNet_create $block scan_enable_root]
-  set root_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] scan_enable_root_buffer]
+  set port [port_net $port_name]
+  set root [odb::dbNet_create $block ${prefix}_root]
+  set root_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] ${prefix}_root_buffer]
   foreach iterm [$port getITerms] {
     $iterm disconnect
     $iterm connect $root
   }
   [$root_buffer findITerm A] connect $port
   [$root_buffer findITerm Y] connect $root
-  lassign [[$block findBTerm scan_en] getFirstPinLocation] found x y
+  lassign [[$block findBTerm $port_name] getFirstPinLocation] found x y
   $root_buffer setLocation $x [expr {$y + [ord::microns_to_dbu 2.0]}]
   $root_buffer setPlacementStatus PLACED
   set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
@@ -137,34 +137,29 @@ proc build_scan_enable_tree {tile_size group_size} {
   set tile [ord::microns_to_dbu $tile_size]
 
   set tiles {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm SE]
-      if {[$iterm getNet] ne "NULL"} {
-        error "scan chains: [$inst getName]/SE is already connected"
-      }
-      lassign [$iterm getAvgXY] found x y
-      dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
-    }
+  foreach iterm $pins {
+    $iterm disconnect
+    lassign [$iterm getAvgXY] found x y
+    dict lappend tiles "[expr {$x / $tile}],[expr {$y / $tile}]" $iterm
   }
 
   set leaves {}
   set index 0
-  dict for {key pins} $tiles {
+  dict for {key members} $tiles {
     set x 0
     set y 0
-    foreach iterm $pins {
+    foreach iterm $members {
       lassign [$iterm getAvgXY] found px py
       incr x $px
       incr y $py
     }
-    set x [expr {$x / [llength $pins]}]
-    set y [expr {$y / [llength $pins]}]
-    set net [odb::dbNet_create $block "scan_enable_tile_$index"]
-    set buffer [odb::dbInst_create $block $leaf_master "scan_enable_tile_buffer_$index"]
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set net [odb::dbNet_create $block "${prefix}_tile_$index"]
+    set buffer [odb::dbInst_create $block $leaf_master "${prefix}_tile_buffer_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    foreach iterm $pins {
+    foreach iterm $members {
       $iterm connect $net
     }
     [$buffer findITerm Y] connect $net
@@ -182,8 +177,8 @@ proc build_scan_enable_tree {tile_size group_size} {
       incr x [lindex $leaf 1]
       incr y [lindex $leaf 2]
     }
-    set net [odb::dbNet_create $block "scan_enable_trunk_$groups"]
-    set driver [odb::dbInst_create $block $trunk_master "scan_enable_trunk_buffer_$groups"]
+    set net [odb::dbNet_create $block "${prefix}_trunk_$groups"]
+    set driver [odb::dbInst_create $block $trunk_master "${prefix}_trunk_buffer_$groups"]
     $driver setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     $driver setPlacementStatus PLACED
     [$driver findITerm Y] connect $net
@@ -193,5 +188,36 @@ proc build_scan_enable_tree {tile_size group_size} {
     }
     incr groups
   }
-  puts "scan chains: scan_en drives a root buffer, $groups trunk buffers and $index tile buffers"
+  puts "scan chains: $port_name drives a root buffer, $groups trunk buffers and $index tile buffers"
+}
+
+# scan_en tree
+# scan_en reaches every scan flop's SE and the partitions' scan_en pins, and is held at
+# 0 in mission mode. the stitch left the flops' SE pins free.
+proc build_scan_enable_tree {tile_size group_size} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set iterm [$inst findITerm SE]
+      if {[$iterm getNet] ne "NULL"} {
+        error "scan chains: [$inst getName]/SE is already connected"
+      }
+      lappend pins $iterm
+    }
+  }
+  build_port_tree scan_en $pins scan_enable $tile_size $group_size
+}
+
+# scan_mode tree
+# scan_mode reaches the reset synchronizers' bypass, the clock gates' test enables and
+# the partitions' scan_mode pins, and is held at 0 in mission mode. the repairs leave a
+# constant net alone, so its slew is set here by design.
+proc build_scan_mode_tree {tile_size group_size} {
+  set pins {}
+  foreach iterm [[port_net scan_mode] getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  build_port_tree scan_mode $pins scan_mode $tile_size $group_size
 }
