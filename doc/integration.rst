@@ -135,6 +135,31 @@ Hand-off views
 
 The macros have only a typical Liberty view, derated by 10%, and the timing model of the block rests on estimates wherever a path touches a macro. Signals route up to M7, and M8 and M9 carry the block's power grid over the whole outline. These views are built by the Makefile.
 
+Restricted cell list
+--------------------
+
+The chip's other blocks derive the foundry's yield-approved cell list with the block's own script, ``flow/cells/cell_list.tcl``, which is handed over with the block. It runs in ``tclsh`` as ``tclsh cell_list.tcl OUTPUT_DIR LIBERTY ...`` and takes any set of the installed ASAP7 standard-cell Liberty files, plain or gzipped: one threshold flavour or several, one corner or all of them. Without Liberty files it reads the AO, INVBUF, OA, SEQ and SIMPLE libraries of the RVT, LVT and SLVT flavours at the SS, TT and FF corners under ``$FLOW_HOME/platforms/asap7/lib/NLDM``, which is the set that the block's own ``make cells`` names. It writes two lists into ``OUTPUT_DIR``, one cell name a line in sorted order: ``allowed.txt`` with every cell that stays and ``dont_use.txt`` with every cell that is removed. The dont-use list is what synthesis, the clock tree, every repair and every ECO must be given, and the allowed list is the complement for flows that take a list of cells to use. Each removed cell is printed with its reason, and the last line gives the counts. A cell removed in one of the libraries given is removed in all of them, so the lists do not depend on which corners were read. The kit's multi-bit flops, whose pins are bundles, are judged like any other cell. Memories (Liberty cells with a ``memory`` group, such as the kit's SRAMs) are not standard cells and are left out of both lists. A Liberty statement that the script cannot read, or an output function that it cannot parse, stops it with a message before either list is written.
+
+The script only removes cells. It applies the three rules of the specification (Cell list):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Found by
+     - Removed in the kit, for example
+   * - fractional drive strength
+     - a drive in the cell name with a fractional part
+     - ``INVxp33``, ``NAND2x1p5``, ``ICGx2p67DC``
+   * - AOI and OAI cells with three or more input groups
+     - the name (three or more group digits after ``AOI`` or ``OAI``) and the output function
+     - ``AOI211x1``, ``AOI221x1``, ``OAI311xp33``
+   * - majority gates
+     - the name (``MAJ``) and the output function
+     - ``MAJx2``, ``MAJIxp5``, ``FAx1``
+
+The function of every combinational output is read from its Liberty ``function`` and evaluated as a truth table over the inputs it uses. An output is a majority gate when it has an odd number of inputs, three or more, and is high exactly when more than half of them are high, or when its complement is. That finds the carry output ``CON`` of ``FAx1``, which is an inverted three-input majority under a name that no rule names. An output is an AOI cell when its complement is an OR of AND terms over disjoint inputs, and an OAI cell when the dual holds. Three or more such groups, one of them with two or more inputs, remove the cell. Outputs that are functions of a flop's or latch's stored state are not judged by function. Non-inverting AO and OA cells, taps, fillers and decaps stay.
+
 Scan
 ----
 

@@ -614,7 +614,7 @@ All cycles of the window count, whether or not each engine holds input. The proj
    * - floorplan check
      - utilization, keep-outs, channel widths, pin sides, macro orientation, scan chains and routing layers of the placed design and the flow's settings, run in CI
    * - cell-list test
-     - the cell-list script on a library with a renamed majority cell, which it must remove
+     - the cell-list script on a case library with renamed majority and AOI211 cells, a multi-bit flop and a memory, and on the installed kit as one flavour at one corner, three flavours, every corner of one flavour and the whole library folder, each of which must give both lists; damaged copies of the script must fail it
    * - cell checks
      - no removed cell in any final netlist, and the SLVT share at each level
 

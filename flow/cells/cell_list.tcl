@@ -43,8 +43,9 @@ proc statements {line} {
     return $found
 }
 
-# cells as {name {pin {direction function}} states}, where states are the names that
-# ff, latch and statetable groups give to stored values
+# cells as {name {pin {direction function}} states memory}, where states are the names
+# that ff, latch and statetable groups give to stored values. a bus or bundle stands for
+# its members, which share its direction and function.
 proc read_cells {path} {
     set cells {}
     set groups {}
@@ -74,14 +75,15 @@ proc read_cells {path} {
                         set cell [string trim $value \"]
                         set pins {}
                         set states {}
+                        set memory 0
                     } elseif {$depth == 3 && [info exists cell]} {
                         switch $word {
-                            pin {
+                            pin - bus - bundle {
                                 set pin [string trim $value \"]
                                 dict set pins $pin {direction {} function {}}
                             }
-                            bus - bundle {
-                                fail "$cell has a $word; only standard cells are judged"
+                            memory {
+                                set memory 1
                             }
                             ff - latch - ff_bank - latch_bank {
                                 lappend states {*}[split [string map {\" {} " " {}} $value] ,]
@@ -97,14 +99,14 @@ proc read_cells {path} {
                         fail "$path: unbalanced braces"
                     }
                     if {$depth == 2 && [info exists cell]} {
-                        lappend cells [list $cell $pins $states]
+                        lappend cells [list $cell $pins $states $memory]
                         unset cell
                     }
                     set groups [lrange $groups 0 end-1]
                     set depth [llength $groups]
                 }
                 simple {
-                    if {$depth == 3 && [info exists cell] && [lindex $groups end 0] eq "pin"} {
+                    if {$depth == 3 && [info exists cell] && [lindex $groups end 0] in {pin bus bundle}} {
                         switch $word {
                             direction { dict set pins $pin direction $value }
                             function { dict set pins $pin function $value }
@@ -399,14 +401,20 @@ if {![llength $libraries]} {
 }
 
 # judge every cell of every library
+# memories are macros, which the list neither allows nor bars
 set barred {}
 set allowed {}
+set memories {}
 foreach library $libraries {
     if {![file readable $library]} {
         fail "can't read $library"
     }
     foreach entry [read_cells $library] {
-        lassign $entry cell pins states
+        lassign $entry cell pins states memory
+        if {$memory} {
+            dict set memories $cell 1
+            continue
+        }
         set reason [judge $cell $pins $states]
         if {$reason ne ""} {
             if {![dict exists $barred $cell]} {
@@ -432,4 +440,7 @@ foreach {name cells} [list allowed.txt $allowed dont_use.txt $dont_use] {
 foreach cell $dont_use {
     puts "barred $cell: [dict get $barred $cell]"
 }
-puts "cell_list: [llength $libraries] libraries, [llength $allowed] cells allowed, [llength $dont_use] barred"
+foreach cell [lsort [dict keys $memories]] {
+    puts "left out $cell: memory"
+}
+puts "cell_list: [llength $libraries] libraries, [llength $allowed] cells allowed, [llength $dont_use] barred, [dict size $memories] memories left out"

@@ -50,6 +50,19 @@ library (cell_list_case) {
       function : "!((A1 + A2 + A3) * B * C)";
     }
   }
+  cell (VOTE3x2_CASE) {
+    area : 0.2;
+    pin (A) { direction : input; }
+    pin (B) { direction : input; }
+    pin (C) { direction : input; }
+    bundle (Y) {
+      members (Y0, Y1);
+      direction : output;
+      function : "(A & B) | (B & C) | (C & A)";
+      pin (Y0) { direction : output; }
+      pin (Y1) { direction : output; }
+    }
+  }
   cell (BUFx1p5_CASE) {
     area : 0.05;
     pin (A) { direction : input; }
@@ -100,6 +113,27 @@ library (cell_list_case) {
     pin (C) { direction : input; }
     pin (Y) { direction : output; function : "!(A + B + C)"; }
   }
+  cell (FLOP2x1_CASE) {
+    area : 0.5;
+    pin (CLK) { direction : input; }
+    bundle (D) {
+      members (D0, D1);
+      direction : input;
+      pin (D0) { direction : input; }
+      pin (D1) { direction : input; }
+    }
+    bundle (QN) {
+      members (QN0, QN1);
+      direction : output;
+      function : "IQN";
+      pin (QN0) { direction : output; }
+      pin (QN1) { direction : output; }
+    }
+    ff_bank (IQN, IQNN, 2) {
+      clocked_on : "CLK";
+      next_state : "!D";
+    }
+  }
   cell (FLOPx1_CASE) {
     area : 0.3;
     pin (CLK) { direction : input; }
@@ -109,5 +143,17 @@ library (cell_list_case) {
       clocked_on : "CLK";
       next_state : "!D";
     }
+  }
+  /* a memory, which is neither allowed nor barred */
+  cell (RAM4x2_CASE) {
+    area : 1.0;
+    memory () {
+      type : ram;
+      address_width : 2;
+      word_width : 2;
+    }
+    pin (clk) { direction : input; clock : true; }
+    bus (addr_in) { direction : input; }
+    bus (rd_out) { direction : output; }
   }
 }
