@@ -16,7 +16,10 @@ signoff-engine: handoff-engine
 signoff-top: signoff-engine handoff-top
 	signoff run signoff/rpe_top.toml
 
+# the manifest lists every file handed off, with its size, hash and the stage that made it
 handoff: handoff-engine handoff-top
+	tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff "$$(git describe --always --dirty)" \
+		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence
 # proof, each level's constraints before routing, the floorplan targets, and the bench with its

@@ -87,14 +87,34 @@ engine-views: $(ENGINE_VIEWS)/rpe_engine.lef $(foreach corner,$(ENGINE_CORNERS),
 	tclsh scripts/check_views.tcl $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rpe_engine_$(corner).lib)
 	sh scripts/check_views_test.sh $(ENGINE_VIEWS) $(BUILD)/tests/check_views
 
-# hand-off of the partition in one folder
+# constraints for the hand-off, one mode and corner a session: the final layout's port
+# delays resolved to numbers, then timed again as shipped against the flow's slack
+# $(1) level, $(2) mode, $(3) corner
+HANDOFF_MODES := func shift
+define handoff_sdc
+$(BUILD)/rpe_$(1)/handoff_sdc/rpe_$(1).$(2).$(3).sdc: $(BUILD)/rpe_$(1)/final/rpe_$(1).odb $(BUILD)/rpe_$(1)/final/rpe_$(1)_$(3).spef \
+		constraints/rpe_$(1).$(2).sdc flow/common/handoff_sdc.tcl $(COMMON_LAYOUT) $(if $(filter top,$(1)),flow/top/corners.tcl)
+	mkdir -p $$(@D)
+	$$($(1)_environment) LAYOUT_SDC=constraints/rpe_$(1).$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_OUT=$$@ \
+		$(PNR) flow/common/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+	$$($(1)_environment) LAYOUT_SDC=$$@ HANDOFF_CORNER=$(3) HANDOFF_FLOW_TIMING=$$(basename $$@).timing \
+		HANDOFF_OUT=$$(basename $$@).compare $(PNR) flow/common/handoff_sdc.tcl > $$(basename $$@).compare.log 2>&1 \
+		|| { tail -20 $$(basename $$@).compare.log; exit 1; }
+endef
+ENGINE_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(ENGINE_CORNERS),$(ENGINE_LAYOUT)/handoff_sdc/rpe_engine.$(mode).$(corner).sdc))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(ENGINE_CORNERS),$(eval $(call handoff_sdc,engine,$(mode),$(corner)))))
+
+# hand-off of the partition in one folder, each file listed with its source for the manifest
 ENGINE_HANDOFF := $(BUILD)/handoff/rpe_engine
-handoff-engine: engine-views $(ENGINE_FINAL)/rpe_engine.gds
+ENGINE_HANDOFF_FILES := $(ENGINE_FINAL)/rpe_engine.gds $(ENGINE_FINAL)/rpe_engine.def $(ENGINE_VIEWS)/rpe_engine.lef \
+	$(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rpe_engine_$(corner).lib $(ENGINE_FINAL)/rpe_engine_$(corner).spef) \
+	$(ENGINE_FINAL)/rpe_engine.v $(ENGINE_FINAL)/rpe_engine_supplies.v $(ENGINE_LAYOUT)/place_global/scan_chains.tsv \
+	$(ENGINE_HANDOFF_SDC) flow/cells/cell_list.tcl
+ENGINE_HANDOFF_SOURCES := $(foreach file,$(ENGINE_HANDOFF_FILES),rpe_engine/$(notdir $(file))=$(file)) \
+	rpe_engine/rpe_engine_synth.v=$(ENGINE_NETLIST)
+handoff-engine: engine-views $(ENGINE_FINAL)/rpe_engine.gds $(ENGINE_HANDOFF_SDC)
 	rm -rf $(ENGINE_HANDOFF) && mkdir -p $(ENGINE_HANDOFF)
-	cp $(ENGINE_FINAL)/rpe_engine.gds $(ENGINE_FINAL)/rpe_engine.def $(ENGINE_VIEWS)/rpe_engine.lef \
-		$(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rpe_engine_$(corner).lib $(ENGINE_FINAL)/rpe_engine_$(corner).spef) \
-		$(ENGINE_FINAL)/rpe_engine.v $(ENGINE_FINAL)/rpe_engine_supplies.v $(ENGINE_LAYOUT)/place_global/scan_chains.tsv \
-		constraints/rpe_engine.func.sdc constraints/rpe_engine.shift.sdc flow/cells/cell_list.tcl $(ENGINE_HANDOFF)/
+	cp $(ENGINE_HANDOFF_FILES) $(ENGINE_HANDOFF)/
 	cp $(ENGINE_NETLIST) $(ENGINE_HANDOFF)/rpe_engine_synth.v
 	ls -l $(ENGINE_HANDOFF)
 

@@ -63,15 +63,21 @@ $(TOP_LAYOUT)/final/rpe_top.gds: $(STAMPS)/top_gds.sha
 	$(TOP_PYTHON) flow/top/merge_gds.py $(TOP_LAYOUT)/route_detail/rpe_top.def "$(TOP_CELL_GDS) $(ENGINE_GDS)" $@ $(TOP_GDS_LEFS) \
 		> $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
 
-# hand-off views in one folder
+# hand-off views in one folder, with constraints for each mode and corner
+TOP_CORNERS := slow fast
+TOP_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_LAYOUT)/handoff_sdc/rpe_top.$(mode).$(corner).sdc))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(TOP_CORNERS),$(eval $(call handoff_sdc,top,$(mode),$(corner)))))
 TOP_HANDOFF := $(BUILD)/handoff/rpe_top
-handoff-top: $(TOP_LAYOUT)/final/rpe_top.gds $(TOP_LAYOUT)/final/rpe_top_slow.lib $(TOP_LAYOUT)/final/rpe_top_fast.lib
+TOP_HANDOFF_FILES := $(TOP_LAYOUT)/final/rpe_top.gds $(TOP_LAYOUT)/final/rpe_top.lef $(TOP_LAYOUT)/final/rpe_top_slow.lib \
+	$(TOP_LAYOUT)/final/rpe_top_fast.lib $(TOP_LAYOUT)/final/rpe_top.v $(TOP_LAYOUT)/final/rpe_top_slow.spef \
+	$(TOP_LAYOUT)/final/rpe_top_fast.spef $(TOP_LAYOUT)/final/rpe_top.def $(TOP_LAYOUT)/place_global/scan_chains.tsv \
+	$(TOP_HANDOFF_SDC)
+TOP_HANDOFF_SOURCES := $(foreach file,$(TOP_HANDOFF_FILES),rpe_top/$(notdir $(file))=$(file)) \
+	rpe_top/rpe_top_synth.v=$(TOP_NETLIST)
+handoff-top: $(TOP_LAYOUT)/final/rpe_top.gds $(TOP_LAYOUT)/final/rpe_top_slow.lib $(TOP_LAYOUT)/final/rpe_top_fast.lib $(TOP_HANDOFF_SDC)
 	rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_LAYOUT)/final/rpe_top.gds $(TOP_LAYOUT)/final/rpe_top.lef $(TOP_LAYOUT)/final/rpe_top_slow.lib \
-		$(TOP_LAYOUT)/final/rpe_top_fast.lib $(TOP_LAYOUT)/final/rpe_top.v $(TOP_LAYOUT)/final/rpe_top_slow.spef \
-		$(TOP_LAYOUT)/final/rpe_top_fast.spef $(TOP_LAYOUT)/final/rpe_top.sdc $(TOP_LAYOUT)/final/rpe_top.def $(TOP_HANDOFF)
+	cp $(TOP_HANDOFF_FILES) $(TOP_HANDOFF)/
 	cp $(TOP_NETLIST) $(TOP_HANDOFF)/rpe_top_synth.v
-	cp constraints/rpe_top.func.sdc constraints/rpe_top.shift.sdc $(TOP_LAYOUT)/place_global/scan_chains.tsv $(TOP_HANDOFF)
 	ls -l $(TOP_HANDOFF)
 
 check-floorplan-top: $(TOP_LAYOUT)/place_detail/rpe_top.odb
