@@ -1,7 +1,12 @@
 Integration
 ===========
 
-The chip sees Agogo-RPE as one hardened block, ``rpe_top``, with the four scan-engine partitions already inside it. Packets enter on the north edge, alerts and register accesses leave and enter on the south edge, and the packet-buffer read bus passes through from west to east. The chip uses four blocks for 100 Gb/s, each scanning 25.6 Gb/s as the specification derives (Rates). Ports and registers are given in the interface specification, and this document adds what the chip and its software must do around them.
+The chip sees Agogo-RPE as one hardened block, ``rpe_top``, with the four scan-engine partitions already inside it. Packets enter on the north edge, alerts and register accesses leave and enter on the south edge, and the packet-buffer read bus passes through from west to east. The chip uses four blocks for 100 Gb/s, each scanning 25.6 Gb/s as the specification derives (Rates). Ports and registers are given in the interface specification, and this document adds what the chip and its software must do around them. Each figure names the run that measured it, as the run records name it.
+
+Ports
+-----
+
+Each port belongs to one interface and is timed on one clock. The budget is the part of the clock period that the chip's side of the path may take, for input and output delays alike, counted from the mean arrival of the clock at the block's registers (specification, Port budgets).
 
 .. list-table::
    :header-rows: 1
@@ -10,46 +15,105 @@ The chip sees Agogo-RPE as one hardened block, ``rpe_top``, with the four scan-e
      - Ports
      - Edge
      - Clock
+     - Period
+     - Outside budget
    * - ingress
-     - ``s_axis_*``
+     - ``s_axis_tdata``, ``tkeep``, ``tlast``, ``tuser``, ``tvalid`` in, ``s_axis_tready``, ``s_axis_engine_ready`` out
      - north
      - ``clk``
+     - 1,250 ps
+     - 500 ps
    * - alerts
-     - ``m_axis_*``
+     - ``m_axis_tdata``, ``m_axis_tvalid`` out, ``m_axis_tready`` in
      - south
      - ``clk``
+     - 1,250 ps
+     - 550 ps
    * - register access
      - ``s_axil_*``
      - south
      - ``lite_clk``
+     - 2,500 ps
+     - 1,100 ps
    * - pass-through
-     - ``pt_in``, ``pt_out``
+     - ``pt_in`` in, ``pt_out`` out, 544 bits each
      - west in, east out
      - ``pt_clk``
-   * - clocks and resets
-     - ``clk``, ``lite_clk``, ``pt_clk``, ``rst_n``, ``lite_rst_n``
+     - 1,000 ps
+     - 450 ps
+   * - scan data
+     - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - south
+     - the chain's own (see Scan)
+     - that clock's
+     - 450 ps
+   * - scan control
+     - ``scan_en``, ``scan_mode``
+     - south
+     - held constant in each mode
+     - 
+     - 
+   * - resets
+     - ``rst_n``, ``lite_rst_n``
+     - south
+     - asynchronous
+     - 
+     - none, the path inside is bounded at 1,250 ps
+   * - clocks
+     - ``clk``, ``lite_clk``, ``pt_clk``
      - south
      - 
-   * - scan
-     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - south
-     - each chain's own
+     - 
+     - 
 
-The chip's side of each port path must fit in the budget given in the specification (Port budgets). The block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+Every input goes to a register through at most the first stage's logic, and every output is driven by a register, so the part of each path inside the block holds only the pin wire, a port buffer and the register. The block's constraints assume a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. In the ``shift`` mode every port takes 4,000 ps of the 10 ns period outside, on the clock of the registers behind it. At the top the registers of the ports lie within 33.4 ps of one another in clock arrival (run R12, sign-off on 6f14dd5).
 
 Clocks
 ------
 
-``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds.
+``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds. On the final layouts the two clocks reach the registers where the domains meet 2.3 ps apart at SS and 8.5 ps apart at FF (run K6).
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
+
+The top's ``clk`` registers have a mean clock arrival of 436.4 ps at SS (run R12, the flow's extraction), and the sign-off read a clock latency of 447.0 ps and a skew of 54.8 ps at them (run R12, sign-off on 6f14dd5).
+
+Pass-through
+------------
+
+``pt_out`` equals ``pt_in`` exactly two ``pt_clk`` cycles earlier, as the packet buffer's timing plan assumes. The bus runs on its own clock, has no reset and touches no other logic in the block, and its validity is carried inside it. Its two stages sit at the west and east ends of the block's spine, and each side of the bus has 450 ps of its 1.0 ns period outside the block. Between the stages each bit crosses about 342 um of the spine in one cycle.
+
+The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. Setup on ``pt_clk`` is met with +90.3 ps at SS (run R12, the flow's extraction). Hold at FF misses by 0.6 ps at two ``pt_in`` ports, from the pin through its port buffer to the first stage, in both modes (run R12, sign-off on 6f14dd5). The miss is open.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Both are active low and asynchronous at the pins, and the chip can assert and release them at any time. Each passes a two-flop synchronizer, which asserts the reset as soon as the pin falls and releases it two to three cycles after the pin rises. A low pulse of one clock cycle is therefore enough. The clocks must run while a reset is held, because all other registers reset synchronously. The delay from the pin to the logic, and what each reset does alone, are given in the interface specification (Resets).
+``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Both are active low and asynchronous at the pins, and the chip can assert and release them at any time. Each passes a two-flop synchronizer in its own domain, which asserts the reset as soon as the pin falls. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises (interface specification, Resets). A low pulse of one clock cycle is enough. The clocks must run while a reset is held, because all other registers reset synchronously.
 
-Either reset may be used alone. A core reset leaves the AXI4-Lite front end, the pass-through and the memories as they are. An AXI4-Lite reset leaves the core domain and its traffic running. The memories are never cleared, so their content is random after power-up and is kept through every reset.
+Either reset may be used alone. A core reset leaves the AXI4-Lite front end, the pass-through and the memories as they are. An AXI4-Lite reset leaves the core domain and its traffic running. The memories are never cleared, so their content is random after power-up and is kept through every reset. No port takes a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - While the core domain is in reset
+     - While the AXI4-Lite front end is in reset
+   * - ``s_axis_tready``, ``s_axis_engine_ready``
+     - low, so no beat is taken
+     - as the core domain drives them
+   * - ``m_axis_tvalid``
+     - low, so no alert is sent
+     - as the core domain drives it
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - low, so no new access is taken
+     - low
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - an access taken before the reset reached the front end is answered with SLVERR, a read with zero data
+     - low, and an access in progress is dropped without a response
+   * - ``pt_out``
+     - unaffected
+     - unaffected
+
+After either reset the first access is taken once both domains are out of reset. After a core reset ingress stays closed until software sets ``CTRL.enable``.
 
 Ingress
 -------
@@ -100,40 +164,113 @@ Alerts leave on ``m_axis``, one 64-bit record per beat, in the format of the int
 
 The block sends at most one alert per cycle. While ``m_axis_tready`` is low, alerts collect in the engines' alert FIFOs. An engine whose FIFO is full stops scanning, and ingress closes behind it, so the consumer should keep ``m_axis_tready`` high.
 
-Pass-through
-------------
+Scan
+----
 
-``pt_out`` equals ``pt_in`` two ``pt_clk`` cycles earlier, as the packet buffer's timing plan assumes. The bus runs on its own clock, has no reset and touches no other logic in the block, and its validity is carried inside it. Its two stages sit at the west and east ends of the block's spine, and each side of the bus has 450 ps of its 1.0 ns period outside the block.
+The block has 21 chains, each within one clock domain. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Capture takes ``scan_en`` low with ``scan_mode`` held high. Only the ``func`` and ``shift`` modes are timed.
+
+The chains were read from each level's stitched chain list (``scan_chains.tsv``), the partition's of run E5 and the top's of run R12, both as run K6 shifted them through the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan input and output
+     - Clock
+     - Registers
+     - Flops
+   * - ``scan_in[4e]``, ``scan_in[4e+2]`` and their ``scan_out``, e from 0 to 3
+     - ``clk``
+     - chains 0 and 2 of engine e
+     - 1,187
+   * - ``scan_in[4e+1]``, ``scan_in[4e+3]`` and their ``scan_out``, e from 0 to 3
+     - ``clk``
+     - chains 1 and 3 of engine e
+     - 1,188
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk``
+     - the top's core registers
+     - 3,616
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk``
+     - the top's core registers
+     - 3,616
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``lite_clk``
+     - the AXI4-Lite front end
+     - 96
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pt_clk``
+     - the pass-through
+     - 544
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pt_clk``
+     - the pass-through
+     - 544
+
+All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, 3,616 flops each, set that figure: 3,616 cycles, or 36.16 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,232 ``clk`` flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.16 us a pattern.
 
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its grid is analysed with each rail fed at M9 points 50 um apart, VDD and VSS staggered, which stand for the chip's bump array, and the chip must feed it at least that densely. The block's static IR drop is held to 3% per rail from those points down (2.0% in the top, 1.0% in each engine). The chip's drop above the feed points is not part of it. The analysis uses 1.5 mW per transition bank, 0.8 mW per other engine macro and 1.2 mW per header macro, and the activity of the workload run for the cells. If the chip feeds the block at wider spacing, the drop inside the block rises and must be analysed again.
+The block has one supply, VDD, and one ground, VSS. It carries its own grid up to M9 over the whole outline: M8 and M9 straps, 1.6 um wide, stand 50 um apart for each net, with the two nets staggered by 25 um, and the M9 straps are the block's supply pins. Signals route up to M7.
+
+Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off (run E5). The top dropped 16.7% on VDD and 22.1% on VSS (117 mV and 155 mV) in its sign-off (run R12, on 6f14dd5), at the node where the analysis loads each partition. The cause has not been traced, and the top's drop is an open item.
+
+The analysis uses 1.5 mW per transition bank, 0.8 mW per other engine macro and 1.2 mW per header macro, and the activity of the workload run for the cells. On the workload a partition draws 49.2 mW, 43.3 mW of it in its macros (run E5, sign-off), and the block 232.6 mW, 210.8 mW of it in macros, with each partition at that figure (run R12, sign-off on 6f14dd5). Both are estimates, as are the drops, because the macros' share is their typical-only Liberty figure with the requirements' powers added on top.
+
+Partition abstract
+------------------
+
+The four engines are placed copies of the partition ``rpe_engine``, whose abstract and timing models are handed over with the block. The abstract is 255.312 x 85.320 um. It blocks M1 to M6 over its whole outline and no further, and allows mirroring in x and y, because the southern copies are placed MX. Its 229 signal pins are on M5 along 34.08 um of its south edge, and its supply pins are its M6 straps, which the top joins from M7. Every port of the partition is registered on both sides of its edge, and 700 ps of the 1,250 ps period are left outside it (specification, Port budgets).
+
+The timing models, one for each of the SS, TT and FF corners, were each written in a session with that corner alone and from the functional constraints without the outside driver. Each states the clock pin's insertion delay as a table over the edge rate at the pin. At SS the insertion delay is 244 ps at a 40 ps edge (run E5), and the top's tree aims each partition's clock pin that far ahead of the top's registers. Inside, the partition's registers have a clock latency of 230.6 ps and a skew of 21.7 ps at SS (run E5, sign-off). In the final layouts the partitions' registers see ``clk`` 25.5 to 45.0 ps before the top's registers at SS (run K6), against the 30 ps that the project allows. That difference is open. Every arc of the models through an SRAM is an estimate, because the SRAMs have a typical-only view, derated by 10% each way.
 
 Hand-off views
 --------------
+
+``make handoff`` collects the views of each level in a folder of its own, ``build/handoff/rpe_top`` and ``build/handoff/rpe_engine``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - ``rpe_top``
+     - ``rpe_engine``
    * - LEF abstract
-     - outline, pins and routing blockages of ``rpe_top``
+     - outline, pins and routing blockages
+     - the partition abstract above
    * - Liberty
-     - one timing model for each corner, with the insertion delays of ``clk``, ``lite_clk`` and ``pt_clk``
+     - one timing model each for SS and FF, with the insertion delays of ``clk``, ``lite_clk`` and ``pt_clk``
+     - one timing model each for SS, TT and FF
    * - netlists
-     - final netlists of ``rpe_top`` and ``rpe_engine``, on the restricted cell list
+     - final netlist, and the synthesized one
+     - final netlist, one with supply connections, and the synthesized one
    * - SPEF
-     - parasitics of both levels for each corner
+     - SS and FF, from one extraction, since the kit has one set of extraction rules
+     - SS, TT and FF, from one extraction
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - GDS
+     - the ``func`` and ``shift`` modes at SS and FF, one file each
+     - the ``func`` and ``shift`` modes at SS, TT and FF, one file each
+   * - GDS and DEF
      - the block's layout with the four engines merged in
+     - the partition's layout
+   * - scan chain list
+     - the top's chains in order, flop by flop
+     - the partition's chains in order, flop by flop
    * - cell-list script
+     - 
      - the script that derives the restricted list from the installed Liberty, for the chip's other blocks
 
-The macros have only a typical Liberty view, derated by 10%, and the timing model of the block rests on estimates wherever a path touches a macro. Signals route up to M7, and M8 and M9 carry the block's power grid over the whole outline. These views are built by the Makefile.
+``build/handoff/MANIFEST.txt`` lists every file handed off with its size in bytes, its SHA-256 and the build stage that made it, or the repository file that it is, with the commit that was built. It is written by ``make handoff`` and says so in its first line.
+
+The macros have only a typical Liberty view, derated by 10%, and the timing models rest on estimates wherever a path touches a macro.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints count every port delay from the clock arrival at a reference register, the register nearest the mean arrival of the clock's registers, which they find on the built clock tree with a helper of the sign-off tool. The chip does not have that helper. The hand-off build therefore writes each level's constraints afresh from its final layout, one file for each mode and corner (such as ``rpe_top.func.slow.sdc``), in a session with that corner alone. In these files each such port delay is a number: the reference register's late clock arrival is added to an input's ``-max`` delay and its early arrival to the ``-min`` delay, and its early arrival is subtracted from an output's ``-max`` delay and its late arrival from the ``-min`` delay. The rest of each file is the project's constraints for that mode as the timer holds them, clocks, uncertainties, case analysis, drivers, loads, exceptions and derates, and no file sources another. The first lines of each file name the reference register of each clock, its arrivals, the mean arrival of the clock's registers and the root of the clock's tree.
+
+The timer also removes the clock pessimism of the part of the tree that the reference register shares with the register of an output. A number cannot carry that, so the output delays keep only the removal on the root that every clock pin of the clock shares. Output paths can therefore read some picoseconds lower with the shipped files than in the flow, never higher. A second session of the build times the final layout with each shipped file and stops the build unless the worst setup and hold slack, and those of the input paths, are within 1 ps of the flow's, and no output figure is more than 1 ps higher.
 
 Restricted cell list
 --------------------
@@ -159,8 +296,3 @@ The script only removes cells. It applies the three rules of the specification (
      - ``MAJx2``, ``MAJIxp5``, ``FAx1``
 
 The function of every combinational output is read from its Liberty ``function`` and evaluated as a truth table over the inputs it uses. An output is a majority gate when it has an odd number of inputs, three or more, and is high exactly when more than half of them are high, or when its complement is. That finds the carry output ``CON`` of ``FAx1``, which is an inverted three-input majority under a name that no rule names. An output is an AOI cell when its complement is an OR of AND terms over disjoint inputs, and an OAI cell when the dual holds. Three or more such groups, one of them with two or more inputs, remove the cell. Outputs that are functions of a flop's or latch's stored state are not judged by function. Non-inverting AO and OA cells, taps, fillers and decaps stay.
-
-Scan
-----
-
-The block has 21 chains, each within one clock domain, listed in the interface specification (Scan). In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Only the ``func`` and ``shift`` modes are timed.
