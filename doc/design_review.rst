@@ -3,7 +3,7 @@ Design review
 
 The architecture plan, from which the specification was written, was reviewed before design work began. The reviewers had no part in the plan and worked from the requirements and the plan alone. They worked concrete cases through it step by step, recomputed its budgets across boundaries and corners, and reported only faults that they could show with a failing case. The review gave twelve findings. The plan was corrected for each, and the specification describes the corrected design.
 
-The last column names the test or run that checks each fix. None of them had been run when this table was written, and their results are kept with the run records. A later change to the architecture is reviewed in the same way and its findings are added here.
+The findings keep the numbers that the review gave them (Design review of the architecture plan): 1 to 12 from its first round and 13 to 17 from its second review. Findings that the project made itself after the review follow from 18. The last column names the test or run that checks each fix: a run of the testbench by its test name, a run by its name in the run records, or a check. Each has been run since the table was first written, and its results are kept with the run records and the sign-off reports. A later change to the architecture is reviewed in the same way and its findings are added here.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ The last column names the test or run that checks each fix. None of them had bee
      - The kit's SRAM models merge a write into the row with an OR, so a saved state 35 followed by 84 reads back 119, and the 64 x 256 master has no model. RTL runs on a clean wrapper model pass while netlist runs on the kit's models fail.
      - serious
      - One project model per master, used in RTL and netlist runs alike. A write overwrites the row, a read during a write returns the old row, the output is unknown after a cycle with ``ce_in`` low, and an unknown address corrupts the array.
-     - gate-level bench runs on the netlists of both levels
+     - gate-level runs of the whole bench on the netlists of both levels, in the sign-off of runs E5 and R12
    * - 8
      - ``rst_n`` pulses at beat 40 of a 94-beat packet. The upstream is not reset and goes on with beat 41, which is parsed as a header.
      - moderate
@@ -58,22 +58,62 @@ The last column names the test or run that checks each fix. None of them had bee
      - The twelve partition macros are 192.3 um wide in a row, and six facing pairs need channels of about 7 um, so the row needs about 235 um against a 215 um partition. The die derived from it would be wrong at freeze.
      - serious
      - Flow context and rule table placed R90 in the band along the pin edge, and a row of ten macros in five pairs with channels of at least 7 um (194 um). A fallback sizing applies if the grid cannot reach the rotated macros' supply pins.
-     - engine floorplan and placement run, floorplan check in CI
+     - runs P4 and P7 (the turned macros of this fix), run E1 (upright macros, after finding 13), floorplan check in CI
    * - 10
      - With the header macros R0 (46.8 um tall) in a 56 um spine, only M6 crosses them horizontally. It has 731 tracks there, about 470 of them usable after straps and reserve, against the 544 pass-through bits and the matcher's own wires.
      - moderate
      - Header macros placed R90 (33.25 um tall), leaving about 20 um of free M2, M4 and M6 beside them, and the pass-through held to 70% of the free horizontal tracks in any column.
-     - top global route, with its congestion map over the spine
+     - trial global routes of runs P1 to P3 and P5, with the congestion map of the spine, and runs R7 to R12 on the taller spine of finding 13
    * - 11
      - ``FAx1`` has integer drive and no banned name, but its carry output is an inverted three-input majority, the function of the banned ``MAJIxp5``. Synthesis maps counters and comparators onto it.
      - moderate
      - The cell-list script finds majority gates by Liberty function as well as by name, so ``FAx1`` is removed.
-     - cell-list test, banned-cell check on every final netlist
+     - cell-list test (``make test-cells``), banned-cell check on every final netlist (run K6)
    * - 12
      - About 233 pins on the south edge against 125 slots on M5 at two-track spacing in a 12 um channel.
      - minor
      - The centre channel is as wide as its pins need on M5 and M7, about 20 um, and holds the port registers.
-     - floorplan check in CI (pin placement)
+     - floorplan check in CI (pin placement), pins of run R12
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases (Design review of the architecture plan, Second review of the plan). Nothing was run to find them. Each held for the plan, and each is fixed in the specification and the design as given below. The first reverses the turned macros of findings 9 and 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - ASAP7 is a FinFET process, with fins and gates in one direction. A memory turned by 90 degrees has its bit cells across that direction and can't be made, although its abstract view places, routes and passes DRC. The plan turned twelve macros: the four header tables and the flow context and rule table of every engine.
+     - serious
+     - Every macro is placed R0, R180, MX or MY. The partition is sized from a row of all twelve macros, with the two 84 um tall macros upright at its ends, and the header tables stand upright in a taller spine. The outline is derived again before freeze.
+     - runs E1 to E5 and R1 to R12, floorplan check in CI (macro orientation) with its test on a turned rule table
+   * - 14
+     - After a core reset the upstream is idle and starts at a packet boundary. Ingress discards each engine's beats through its next ``tlast``, so the first whole packet of every engine is dropped uninspected, attack string and all. ``tuser`` had no bit that tells a first beat from a later one.
+     - serious
+     - ``tuser`` carries ``packet_start``. After a core reset an engine's beats are discarded only until a beat with ``packet_start``, which is processed.
+     - bench test=core_reset
+   * - 15
+     - The plan let the chip balance ``clk`` and ``lite_clk`` against the insertion delays in the timing views. With 300 ps on ``clk`` and 180 ps on ``lite_clk`` inside the block, the chip would delay ``lite_clk`` by 120 ps, and the internal paths from ``lite_clk`` to ``clk``, signed off with edges aligned at the pins, would lose those 120 ps of setup, while the block's Liberty view would not show them.
+     - serious
+     - The block balances both trees to the same insertion delay at the registers where they meet, within 10 ps. The chip must align the two pins within 20 ps and must not skew them, and the constraints add those 20 ps to the setup and hold uncertainty between the clocks.
+     - the top's clock trees of runs R6 to R12, matched where the clocks meet, and the levels check and flat timing of run K6 (2.3 ps apart at SS, 8.5 ps at FF)
+   * - 16
+     - A packet of flow F is in the engine with a partial match in its bitmap when software clears the contexts after a DFA reload. At its end the packet saves and makes its row valid again, so F's next packet starts from states and bitmap bits of the old rule set and can fire a rule on half a match.
+     - serious
+     - At a context clear every packet that has taken its states is marked. A marked packet leaves its row invalid, and a successor that would take its states by bypass starts from state 0 with an empty bitmap.
+     - bench test=flow_context, bench test=accept_burst
+   * - 17
+     - An upstream that decides on a registered copy of ``s_axis_engine_ready`` sends a second beat for engine 0 after the flag has fallen. With steering holding one beat per engine, that beat waits in the shared ingress register and every other engine waits behind it.
+     - moderate
+     - ``s_axis_engine_ready`` allows one cycle of response latency, and ingress keeps room for the two beats per engine that can arrive after it lowers a bit.
+     - bench test=backpressure (registered ``engine_ready`` upstream), ingress assertion that a beat sent on a promised bit is taken
 
 Findings after the review
 -------------------------
@@ -89,48 +129,8 @@ One fault was found by working cases while the specification was written, after 
      - Severity
      - Fix
      - Test or run
-   * - 13
+   * - 18
      - Engine 0 is slowed by dense accepts and holds all three of its vector credits while a short packet for it has been parsed. The matcher served packets in parse order and waited at that packet for engine 0's credit, so the decisions of engines 1 to 3 stopped too, against finding 1's aim that no engine blocks another.
      - serious
-     - The matcher holds one waiting packet per engine and starts the oldest one whose engine has a credit, and ingress counts header room per engine.
-     - bench test=backpressure
-
-Second reading of the plan
---------------------------
-
-A second reading of the plan against the requirements gave five more cases. Nothing was run to find them. Each held for the plan, and each is fixed in the specification and the design as given below. The first reverses the turned macros of findings 9 and 10.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 38 8 30 20
-
-   * - No.
-     - Failing case
-     - Severity
-     - Fix
-     - Test or run
-   * - 14
-     - ASAP7 is a FinFET process, with fins and gates in one direction. A memory turned by 90 degrees has its bit cells across that direction and can't be made, although its abstract view places, routes and passes DRC. The plan turned twelve macros: the four header tables and the flow context and rule table of every engine.
-     - serious
-     - Every macro is placed R0, R180, MX or MY. The partition is sized from a row of all twelve macros, with the two 84 um tall macros upright at its ends, and the header tables stand upright in a taller spine. The outline is derived again before freeze.
-     - engine and top floorplan runs, floorplan check in CI (macro orientation)
-   * - 15
-     - After a core reset the upstream is idle and starts at a packet boundary. Ingress discards each engine's beats through its next ``tlast``, so the first whole packet of every engine is dropped uninspected, attack string and all. ``tuser`` had no bit that tells a first beat from a later one.
-     - serious
-     - ``tuser`` carries ``packet_start``. After a core reset an engine's beats are discarded only until a beat with ``packet_start``, which is processed.
-     - bench test=core_reset
-   * - 16
-     - The plan let the chip balance ``clk`` and ``lite_clk`` against the insertion delays in the timing views. With 300 ps on ``clk`` and 180 ps on ``lite_clk`` inside the block, the chip would delay ``lite_clk`` by 120 ps, and the internal paths from ``lite_clk`` to ``clk``, signed off with edges aligned at the pins, would lose those 120 ps of setup, while the block's Liberty view would not show them.
-     - serious
-     - The block balances both trees to the same insertion delay at the registers where they meet, within 10 ps. The chip must align the two pins within 20 ps and must not skew them, and the constraints add those 20 ps to the setup and hold uncertainty between the clocks.
-     - top clock tree run, flat timing and clock checks
-   * - 17
-     - A packet of flow F is in the engine with a partial match in its bitmap when software clears the contexts after a DFA reload. At its end the packet saves and makes its row valid again, so F's next packet starts from states and bitmap bits of the old rule set and can fire a rule on half a match.
-     - serious
-     - At a context clear every packet that has taken its states is marked. A marked packet leaves its row invalid, and a successor that would take its states by bypass starts from state 0 with an empty bitmap.
-     - bench test=flow_context, bench test=accept_burst
-   * - 18
-     - An upstream that decides on a registered copy of ``s_axis_engine_ready`` sends a second beat for engine 0 after the flag has fallen. With steering holding one beat per engine, that beat waits in the shared ingress register and every other engine waits behind it.
-     - moderate
-     - ``s_axis_engine_ready`` allows one cycle of response latency, and ingress keeps room for the two beats per engine that can arrive after it lowers a bit.
+     - The matcher holds waiting packets per engine (one, and two since finding 17) and starts the oldest one whose engine has a credit, and ingress counts header room per engine.
      - bench test=backpressure
