@@ -1,0 +1,37 @@
+"""Feed points of the top's drop analysis, printed as the [power] sources of its sign-off configuration.
+
+Each bump of the chip stands for a 16 um pad over the crossing of its net's M8 and M9
+strap groups, 50 um apart on each rail, VDD and VSS staggered by 25 um both ways. A
+pad is modelled as points on the four M9 straps under it, at three heights.
+"""
+
+DIE_WIDTH = 530.928
+DIE_HEIGHT = 241.92
+PITCH = 50.0
+PAD = 16.0
+STRAPS = (-4.5, -1.5, 1.5, 4.5)
+HEIGHTS = (-6.0, 0.0, 6.0)
+FIRST = {"VDD": 20.0, "VSS": 45.0}
+
+
+def bumps(first):
+    x = first
+    while x + PAD / 2 <= DIE_WIDTH:
+        y = first
+        while y + PAD / 2 <= DIE_HEIGHT:
+            yield x, y
+            y += PITCH
+        x += PITCH
+
+
+def main():
+    for net, first in FIRST.items():
+        points = [f'["M9", {x + dx:.1f}, {y + dy:.1f}]' for x, y in bumps(first) for dx in STRAPS for dy in HEIGHTS]
+        print(f"sources.{net} = [")
+        for start in range(0, len(points), 6):
+            print("  " + ", ".join(points[start:start + 6]) + ",")
+        print("]")
+
+
+if __name__ == "__main__":
+    main()
