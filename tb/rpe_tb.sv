@@ -181,6 +181,7 @@ module rpe_tb;
   bit beat_transfer = 0;
   longint ingress_payload_bytes[4];
   longint beats_taken = 0;
+  longint engine_packets[4] = '{0, 0, 0, 0};
 
   // scoreboard
   rpe_alert_fifo expect_content[4];
@@ -231,6 +232,7 @@ module rpe_tb;
     packet = current_packet[e];
     beats_taken++;
     if (beat_index[e] == 0 && !packet.discard) begin
+      engine_packets[e]++;
       if (packet.hold_model)
         model_hold = 1;
       if (model_hold)
@@ -373,6 +375,7 @@ module rpe_tb;
       expect_content[e].clear();
       expect_header[e].clear();
       packet_queue[e].clear();
+      engine_packets[e] = 0;
       if (current_packet[e] != null && beat_index[e] > 0)
         current_packet[e].discard = 1;
       else if (presented_engine != e) begin
@@ -961,7 +964,7 @@ module rpe_tb;
 
   task automatic watchdog();
     longint limit;
-    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" ? 60000 : 45000;
+    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure" ? 60000 : 45000;
     #(period_ns * limit);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     $display("BENCH FAIL");

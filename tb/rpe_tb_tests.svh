@@ -701,6 +701,7 @@
     drain();
     header_beats_against_ready();
     paced_headers();
+    header_arrival_sweep();
     registered_ready_upstream();
   endtask
 
@@ -758,6 +759,26 @@
         wait_cycles(1);
       wait_cycles($urandom_range(24, 4));
     end
+  endtask
+
+  // three GRE packets of one engine on an idle block, each with a header-only alert and a content alert:
+  // the second waits in the matcher while the first is decided, and the third follows the first by one
+  // gap of a sweep longer than a decision, so that in one trial it arrives in the cycle the second is taken
+  task automatic header_arrival_sweep();
+    for (int e = 0; e < 4; e++) begin
+      header_beats_ignore_ready[e] = 1;
+      for (int gap = 8; gap < 28; gap++) begin
+        send(ip_packet(flow_of(e, 32), 0, 1, 47, text("attack")));
+        send(ip_packet(flow_of(e, 33), 0, 1, 47, text("attack")));
+        wait_cycles(gap);
+        send(ip_packet(flow_of(e, 34), 0, 1, 47, text("attack")));
+        wait_until_idle();
+        wait_cycles(80);
+      end
+      header_beats_ignore_ready[e] = 0;
+    end
+    drain();
+    note("CASE header arrival sweep: third header 8 to 27 cycles behind the first, on every engine");
   endtask
 
   // an upstream that sees engine_ready one cycle late: engine 0's short packets go back to back
@@ -856,6 +877,16 @@
     drain();
   endtask
 
+  // packets take the engine's four records in turn from the core reset on, so the second A of a release 3,
+  // which is the third packet after the fillers, lands in the position given
+  bit two_clears_seen[4][4];
+
+  function automatic int fillers_for_position(int e, int position);
+    int fillers;
+    fillers = ((position - int'(engine_packets[e]) - 2) % 4 + 4) % 4;
+    return fillers == 0 ? 4 : fillers;
+  endfunction
+
   task automatic test_accept_burst();
     bytes_t every_state;
     int rows[$];
@@ -884,6 +915,16 @@
     for (int e = 0; e < 4; e++)
       for (int fillers = 1; fillers < 4; fillers++)
         bypass_held(e, 3, fillers);
+
+    // the positions that the fillers above left out, found from the count of the engine's packets
+    for (int e = 0; e < 4; e++)
+      for (int position = 0; position < 4; position++)
+        if (!two_clears_seen[e][position])
+          bypass_held(e, 3, fillers_for_position(e, position));
+    for (int e = 0; e < 4; e++)
+      for (int position = 0; position < 4; position++)
+        if (!two_clears_seen[e][position])
+          fail($sformatf("two clears never met the second A of engine %0d in record position %0d", e, position));
 
     // header rule 217 in slice 13 through every slot of each engine's vector queue, and a miss
     for (int e = 0; e < 4; e++) begin
@@ -944,6 +985,7 @@
   task automatic bypass_held(int e, int mode, int fillers = 0);
     int row;
     int waited;
+    int position;
     bit read_ahead;
     snapshot_t opening;
     snapshot_t held;
@@ -969,6 +1011,7 @@
     ready_high_cycles = 1;
     ready_phase = 0;
     first = concat(quiet_payload(64), text("#uvuwuxuyvwvxvywxwyxyu split-"));
+    position = int'(engine_packets[e] + (mode == 2 ? 1 : 2)) % 4;
     send(tcp_packet(flow_of(e, row), 0, 1, first));
     other = null;
     if (mode != 2) begin
@@ -992,14 +1035,16 @@
     end
     wait_cycles(100);
     take_snapshot(held);
-    note($sformatf("CASE second A of engine %0d behind a held first A, release %0d: %0d of its %0d payload bytes scanned",
-                   e, mode, held.bytes - opening.bytes, first.size()));
+    note($sformatf("CASE second A of engine %0d in record position %0d behind a held first A, release %0d: %0d of its %0d payload bytes scanned",
+                   e, position, mode, held.bytes - opening.bytes, first.size()));
     if (held.bytes - opening.bytes >= 32'(first.size()))
       fail($sformatf("the first A of engine %0d was not held before its end", e));
     if (mode > 0) begin
       write_register(engine_address(e, TABLE_CONTROL, 0, 0), 0);
-      if (mode == 3)
+      if (mode == 3) begin
         write_register(engine_address(e, TABLE_CONTROL, 0, 0), 0);
+        two_clears_seen[e][position] = 1;
+      end
       if (mode == 4) begin
         captured_alerts.delete();
         capture_engine = e;
