@@ -6,18 +6,31 @@ STAMPS := $(BUILD)/stamps
 .DELETE_ON_ERROR:
 .PHONY: all ci cells test-cells synth synth-engine synth-top eq eq-engine eq-top early early-engine early-top FORCE
 
-all: test-cells synth layout eq early check-floorplan pictures handoff test-checks checks
+# the top reads the partition's views by content, found when make reads this file, so
+# every target that builds both levels makes the partition in a call of its own first
+.PHONY: signoff signoff-engine signoff-top handoff engine-done
+engine-done:
+	$(MAKE) handoff-engine engine-abstract
 
-# whole sign-off runs, the partition first, since the top reads its report and views
-.PHONY: signoff signoff-engine signoff-top handoff
-signoff: signoff-engine signoff-top
-signoff-engine: handoff-engine
+all:
+	$(MAKE) test-cells synth engine-done
+	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks
+
+# whole sign-off runs, the partition first, since the top reads its report and views,
+# then the project's own checks
+signoff:
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-top
+	$(MAKE) checks
+signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
-signoff-top: signoff-engine handoff-top
+signoff-top: handoff-top
 	signoff run signoff/rpe_top.toml
 
 # the manifest lists every file handed off, with its size, hash and the stage that made it
-handoff: handoff-engine handoff-top
+handoff:
+	$(MAKE) engine-done
+	$(MAKE) handoff-top
 	tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff "$$(git describe --always --dirty)" \
 		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
 
