@@ -1,15 +1,16 @@
 """Feed points of the top's drop analysis, printed as the [power] sources of its sign-off configuration.
 
-Each bump of the chip stands for a 16 um pad over the crossing of its net's M8 and M9
-strap groups, 50 um apart on each rail, VDD and VSS staggered by 25 um both ways. A
-pad is modelled as points on the four M9 straps under it, at three heights.
+Each bump of the chip stands for a 16 um pad over a crossing of its own net's M8 and
+M9 straps, 50 um apart on each rail, VDD and VSS staggered by 25 um both ways. The
+straps of a net stand 10 um apart, so one M9 strap of the net runs under each pad, and
+the pad is modelled as three points along it.
 """
 
 DIE_WIDTH = 530.928
 DIE_HEIGHT = 241.92
 PITCH = 50.0
 PAD = 16.0
-STRAPS = (-4.5, -1.5, 1.5, 4.5)
+STRAPS = (0.0,)
 HEIGHTS = (-6.0, 0.0, 6.0)
 FIRST = {"VDD": 20.0, "VSS": 45.0}
 

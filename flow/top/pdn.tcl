@@ -9,20 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps in the spine and centre channel, M7 to M9 over the whole die
 # the chip's bumps stand 50 um apart on each rail, VDD and VSS staggered by 25 um, with
-# 16 um pads. under each pad a group of four 2 um straps of its net runs on M9, and
-# across it a like group on M8, so that a bump feeds the grid over its whole pad.
-# single 1.6 um straps dropped 16.6% of VDD from one point a bump, most of it along M8
-# and M9, and M8 allows no strap wider than 2 um.
+# 16 um pads over the crossings of their own net's straps. 2 um straps at a pitch of
+# 10 um on M8 and M9 carry the current from under each pad to every M7 strap. single
+# 1.6 um straps at 50 um dropped 16.6% of VDD from one point a bump, most of it along
+# M8 and M9, and M8 allows no strap wider than 2 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.7
-foreach offset {15.5 18.5 21.5 24.5} {
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $offset
-}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 20.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 20.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
