@@ -49,7 +49,9 @@ With the stages at the die's edges and the crossing over the tables (the first a
 
 The crossing's nets, from the first stage's outputs through every repeater to the second stage's inputs, are given the layer range M6 to M7 before global placement, detailed placement, the clock tree and every route, so that the placer and the repairs price them on those layers. The router takes the range as a preference, so the placement stage ends with a repair on a trial global route, and the crossing is judged on routes. Every global route keeps a quarter of each layer's capacity in hand, because a route that filled the tracks of a region to the last one did not close in detailed routing.
 
-A bit of the crossing needs only a few repeaters. On M6 a wire has 11.9 ohm and 0.176 fF per um, so 342 um of it is 4.1 kohm and 60 fF, about 120 ps of wire delay. The repairs are run without their cures against crosstalk, which buffer a net that switching neighbours may disturb. No limit of the constraints and no check of the sign-off asks for those cures, and in runs R1 to R6 they put 15,000 to 20,000 repeaters on the crossing, about 30 to a bit, where slew and setup needed none of them. Without them, slew and setup repair leave four to six cells on most bits.
+A bit of the crossing needs only a few repeaters. On M6 a wire has 11.9 ohm and 0.176 fF per um, so 342 um of it is 4.1 kohm and 60 fF, about 120 ps of wire delay. The repairs are run without their cures against crosstalk, which buffer a net that switching neighbours may disturb. No limit of the constraints and no check of the sign-off asks for those cures, and in runs R1 to R6 they put 15,000 to 20,000 repeaters on the crossing, about 30 to a bit, where slew and setup needed none of them. Without them, slew and setup repair left four to six cells on most bits, with gaps of up to 164 um.
+
+The crossing's repeaters are now planned. Keeping a fifth of the 320 ps slew limit in hand, a BUFx4 can drive about 250 um of M6, but the first segment is driven by the stage's own small cell and can be only about 150 um long. The 342 um are therefore cut into three segments of 114 um, with a BUFx4 for every bit in a column at x = 208.5 um and another at x = 322.5 um, each at the height of its bit's pins and staggered over 4 um between neighbouring bits. The placement stage inserts them before global placement and holds them there through it, and the later repairs may size them but take no buffer out. The derivation and the spread of slack and slew before and after are in the record of the top's closure with an ECO stage.
 
 The free horizontal tracks were counted on the power grid of the spine, in a column through a header table and in a column of logic.
 
@@ -131,7 +133,7 @@ The partitions abut the die's edges and the spine, so there is no plain channel 
 Power grid
 ----------
 
-The spine and the centre channel carry the same rails and M5 and M6 straps as the partition. M7 straps (0.544 um, 10.8 um apart) cover the whole die and join the partitions' M6 strap pins. M8 straps and M9 straps (1.6 um) of each net stand 50 um apart, with the two nets staggered by 25 um. The M9 straps are the block's supply pins, and points 50 um apart on them are the feed points for the IR-drop analysis. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default pitch breaks the via spacing rules there. The header tables' M4 supply pins run east to west and are joined from the M5 straps above them.
+The spine and the centre channel carry the same rails and M5 and M6 straps as the partition. M7 straps (0.544 um, 10.8 um apart) cover the whole die and join the partitions' M6 strap pins. M8 and M9 straps, 2 um wide (the widest that M8 allows), stand 10 um apart for each net, with VDD and VSS alternating every 5 um. The M9 straps are the block's supply pins. The chip's bumps stand over crossings of their own net's straps, 50 um apart on each rail and staggered by 25 um, and each bump's 16 um pad is modelled as three points along its M9 strap in the IR-drop analysis. The first grid had single 1.6 um straps 50 um apart, fed from one point a bump, and dropped 16.6% of VDD, most of it along M8 and M9 (runs, top closure with an ECO stage). The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, because the default pitch breaks the via spacing rules there. The header tables' M4 supply pins run east to west and are joined from the M5 straps above them.
 
 Scan
 ----
@@ -146,10 +148,10 @@ The top's own chains are stitched by location after global placement. The scan f
      - Flops
    * - ``scan_in[16]`` to ``scan_out[16]``
      - ``clk``
-     - 3,475
+     - 3,616
    * - ``scan_in[17]`` to ``scan_out[17]``
      - ``clk``
-     - 3,475
+     - 3,616
    * - ``scan_in[18]`` to ``scan_out[18]``
      - ``lite_clk``
      - 96

@@ -71,7 +71,7 @@ Every input goes to a register through at most the first stage's logic, and ever
 Clocks
 ------
 
-``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds. On the final layouts the two clocks reach the registers where the domains meet 2.3 ps apart at SS and 8.5 ps apart at FF (run K6).
+``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds. On the final layouts the two clocks reach the registers where the domains meet 5.2 ps apart at SS and 9.8 ps apart at FF (run R17).
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
 
@@ -212,9 +212,11 @@ All chains shift together, so a pattern takes as many shift cycles as the longes
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. It carries its own grid up to M9 over the whole outline: M8 and M9 straps, 1.6 um wide, stand 50 um apart for each net, with the two nets staggered by 25 um, and the M9 straps are the block's supply pins. Signals route up to M7.
+The block has one supply, VDD, and one ground, VSS. It carries its own grid up to M9 over the whole outline: M8 and M9 straps, 2 um wide, stand 10 um apart for each net, VDD and VSS alternating every 5 um, and the M9 straps are the block's supply pins. Signals route up to M7.
 
-Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off (run E5). The top dropped 16.7% on VDD and 22.1% on VSS (117 mV and 155 mV) in its sign-off (run R12, on 6f14dd5), at the node where the analysis loads each partition. The cause has not been traced, and the top's drop is an open item.
+The drop analysis assumes the chip's bump array over the block. The bumps of each rail stand 50 um apart in both directions, and the VDD and VSS arrays are offset from each other by 25 um in both directions. Each bump has a 16 um pad centred over a crossing of its own net's M8 and M9 straps, with the first VDD bump at (20, 20) um and the first VSS bump at (45, 45) um from the block's lower left corner. That gives 55 VDD and 40 VSS bumps. The analysis models each pad as three points along its M9 strap, 6 um apart. The chip must feed the block at least that densely. If it feeds the block at wider spacing, the drop inside the block rises and must be analysed again.
+
+Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off (run E5). On the earlier grid of single 1.6 um straps 50 um apart, fed from one point a bump, the top dropped 16.7% on VDD and 22.1% on VSS (run R12), most of it along M8 and M9. The release figures on the present grid are given in the README. The analysis loads each partition's whole current at one node at the partition's centre, where the top's worst drop then lies, while the partition's current really enters the top's grid through the 368 to 384 joins of each net between the top's M7 straps and the partition's M6 strap pins. A trace with partitions drawing no current put the top's own cells at 1.1% (runs, top closure with an ECO stage).
 
 The analysis uses 1.5 mW per transition bank, 0.8 mW per other engine macro and 1.2 mW per header macro, and the activity of the workload run for the cells. On the workload a partition draws 49.2 mW, 43.3 mW of it in its macros (run E5, sign-off), and the block 232.6 mW, 210.8 mW of it in macros, with each partition at that figure (run R12, sign-off on 6f14dd5). Both are estimates, as are the drops, because the macros' share is their typical-only Liberty figure with the requirements' powers added on top.
 
@@ -223,7 +225,7 @@ Partition abstract
 
 The four engines are placed copies of the partition ``rpe_engine``, whose abstract and timing models are handed over with the block. The abstract is 255.312 x 85.320 um. It blocks M1 to M6 over its whole outline and no further, and allows mirroring in x and y, because the southern copies are placed MX. Its 229 signal pins are on M5 along 34.08 um of its south edge, and its supply pins are its M6 straps, which the top joins from M7. Every port of the partition is registered on both sides of its edge, and 700 ps of the 1,250 ps period are left outside it (specification, Port budgets).
 
-The timing models, one for each of the SS, TT and FF corners, were each written in a session with that corner alone and from the functional constraints without the outside driver. Each states the clock pin's insertion delay as a table over the edge rate at the pin. At SS the insertion delay is 244 ps at a 40 ps edge (run E5), and the top's tree aims each partition's clock pin that far ahead of the top's registers. Inside, the partition's registers have a clock latency of 230.6 ps and a skew of 21.7 ps at SS (run E5, sign-off). In the final layouts the partitions' registers see ``clk`` 25.5 to 45.0 ps before the top's registers at SS (run K6), against the 30 ps that the project allows. That difference is open. Every arc of the models through an SRAM is an estimate, because the SRAMs have a typical-only view, derated by 10% each way.
+The timing models, one for each of the SS, TT and FF corners, were each written in a session with that corner alone and from the functional constraints without the outside driver. Each states the clock pin's insertion delay as a table over the edge rate at the pin. That table gives the clock tree path to the latest sink, about 260 ps at SS at a 40 ps edge, which lies some 37 ps beyond the registers' mean. Beside each model, ``rpe_engine_CORNER_clock.txt`` states the registers' own insertion delay at a 40 ps edge: 222.7 ps mean (212.0 to 237.0 ps) at SS, 160.7 ps at TT and 124.6 ps at FF (run E6). The top's tree aims each partition's clock pin that mean ahead of the top's registers, and another block that uses the partition should do the same. In the final top the partitions' registers see ``clk`` 6.9 to 11.5 ps before the top's registers at SS and 5.0 to 9.7 ps before at FF (run R17, the project's levels check). Every arc of the models through an SRAM is an estimate, because the SRAMs have a typical-only view, derated by 10% each way.
 
 Hand-off views
 --------------

@@ -502,7 +502,7 @@ The RTL is frozen at commit bb3231a. Every later change to the RTL names its rea
 Power and IR drop
 -----------------
 
-The partition's grid is M1 and M2 rails with M5 and M6 straps, and the M6 straps are its supply pins. The top joins the partitions' M6 straps from M7 and carries M8 and M9 over the die. Each rail is fed at M9 points 50 um apart, VDD and VSS staggered, which stand for the chip's bump array.
+The partition's grid is M1 and M2 rails with M5 and M6 straps, and the M6 straps are its supply pins. The top joins the partitions' M6 straps from M7 and carries M8 and M9 over the die. Its M8 and M9 straps are 2 um wide and 10 um apart for each net. Each rail is fed from bumps 50 um apart, VDD and VSS staggered by 25 um, each with a 16 um pad over a crossing of its own net's straps (integration notes, Power).
 
 Static IR drop is limited to 3% per rail, and the drops of the two levels add. The share is:
 

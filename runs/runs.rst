@@ -151,7 +151,7 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 
    * - S2
      - rpe_top
-     - 028e8f5
+     - RTL of 028e8f5 with the constraints that d6425ee holds (see ``tools/README.rst``)
      - synthesis, 26,581 cells
      - +2.4 (synthesis estimate)
      - 0
@@ -299,6 +299,66 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short (42 over three quarters)
      - 0
      - 530.928 x 241.92
+   * - E6
+     - rpe_engine
+     - 97b4892, built again from an empty folder
+     - final, views, hand-off, whole sign-off (SIGNOFF PASS)
+     - +146.6 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 255.312 x 85.320
+   * - R13
+     - rpe_top
+     - working tree after 97b4892, partitions aimed at their registers' mean, scan_mode tree, ECO stage
+     - final
+     - +29.1 (extracted)
+     - 0
+     - +8.5 (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - R14
+     - rpe_top
+     - as R13, crossing repeaters planned after global placement
+     - stopped in detailed placement
+     - 
+     - 
+     - not run
+     - not run
+     - not run
+     - 530.928 x 241.92
+   * - R15
+     - rpe_top
+     - as R13, repeaters planned before global placement, clocks aimed again on the route
+     - final
+     - -2.2 (sign-off, one crossing bit)
+     - -2.2
+     - +10.0 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - R16
+     - rpe_top
+     - as R15, no buffer taken out by setup repair, clocks trimmed in the ECO stage (committed fa7d5ca)
+     - final
+     - +153.3 (extracted)
+     - 0
+     - +10.1 (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - R17
+     - rpe_top
+     - as R16, 2 um M8 and M9 straps in groups (committed 65f3d6b)
+     - final, own checks (all pass)
+     - +152.9 (extracted)
+     - 0
+     - +10.1 (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -319,3 +379,4 @@ Records
    signoff_engine
    signoff_top
    checks_final
+   top_eco_closure
