@@ -17,11 +17,10 @@ all:
 	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks
 
 # whole sign-off runs, the partition first, since the top reads its report and views,
-# then the project's own checks
+# then the project's own checks, each run whatever the one before it gave
 signoff:
-	$(MAKE) signoff-engine
-	$(MAKE) signoff-top
-	$(MAKE) checks
+	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) checks; own=$$?; \
+		test $$engine -eq 0 && test $$top -eq 0 && test $$own -eq 0
 signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
 signoff-top: handoff-top

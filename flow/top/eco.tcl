@@ -71,6 +71,15 @@ set ::env(LAYOUT_SDC) $mission
 read_constraints
 set_propagated_clock [all_clocks]
 
+# slew on the nets that scan_mode and scan_en hold constant
+# the repairs leave a net under case analysis alone. in the release run a setup repair
+# had put a small inverter behind the core reset's mode inverter, ahead of twelve
+# clock gates' test enables, and its net reached 0.56 ns of slew at SS.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+set_propagated_clock [all_clocks]
+
 hold_passthrough_stages
 detailed_placement
 check_placement -verbose
