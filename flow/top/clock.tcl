@@ -1,7 +1,7 @@
 # clock arrival at register clock pins, read from the timer
 # midway between the early and late arrival of the rising edge, in ps
-proc rising_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+proc rising_arrival {pin clock {scene slow}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "clock: no arrival of $clock at [get_full_name $pin]"
   }
@@ -32,11 +32,11 @@ proc crossing_clock_pins {from to} {
 }
 
 # mean arrival of each clock at its own registers among the given clock pins
-proc crossing_arrivals {pins} {
+proc crossing_arrivals {pins {scene slow}} {
   set arrivals {clk {} lite_clk {}}
   foreach pin $pins {
     foreach clock {clk lite_clk} {
-      if {![catch {rising_arrival $pin $clock} time]} {
+      if {![catch {rising_arrival $pin $clock $scene} time]} {
         dict lappend arrivals $clock $time
       }
     }

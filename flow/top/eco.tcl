@@ -44,10 +44,18 @@ foreach engine {u_engine_0 u_engine_1 u_engine_2 u_engine_3} {
   puts $channel [format "%s registers late by %.1f ps, then %.1f ps" $engine $before $after]
 }
 set crossing [lsort -unique [concat [crossing_clock_pins clk lite_clk] [crossing_clock_pins lite_clk clk]]]
-set gap_script {apply {{} {lassign [crossing_arrivals $::crossing] clk lite; expr {$lite - $clk}}}}
+# lite_clk is trimmed at SS and FF together, so that the larger of the two gaps is least,
+# since a trim at SS alone left the two 10.6 ps apart at FF in the release run
+set gap_script {apply {{} {
+  lassign [crossing_arrivals $::crossing slow] clk lite
+  set slow [expr {$lite - $clk}]
+  lassign [crossing_arrivals $::crossing fast] clk lite
+  set fast [expr {$lite - $clk}]
+  expr {abs($slow) > abs($fast) ? $slow : $fast}
+}}}
 set before [uplevel #0 $gap_script]
 set after [trim_by_sizing [root_delay_cells lite_clk] $delay_cells $gap_script]
-puts $channel [format "crossing: lite_clk after clk by %.1f ps, then %.1f ps" $before $after]
+puts $channel [format "crossing: lite_clk after clk by %.1f ps, then %.1f ps, the larger of SS and FF" $before $after]
 close $channel
 
 # the places of every cell before the edits
