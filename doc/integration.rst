@@ -75,14 +75,14 @@ Clocks
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
 
-The top's ``clk`` registers have a mean clock arrival of 436.4 ps at SS (run R12, the flow's extraction), and the sign-off read a clock latency of 447.0 ps and a skew of 54.8 ps at them (run R12, sign-off on 6f14dd5).
+The sign-off read a clock latency of 423.7 ps and a skew of 33.3 ps at the top's ``clk`` registers at SS (run V1).
 
 Pass-through
 ------------
 
 ``pt_out`` equals ``pt_in`` exactly two ``pt_clk`` cycles earlier, as the packet buffer's timing plan assumes. The bus runs on its own clock, has no reset and touches no other logic in the block, and its validity is carried inside it. Its two stages sit at the west and east ends of the block's spine, and each side of the bus has 450 ps of its 1.0 ns period outside the block. Between the stages each bit crosses about 342 um of the spine in one cycle.
 
-The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. Setup on ``pt_clk`` is met with +90.3 ps at SS (run R12, the flow's extraction). Hold at FF misses by 0.6 ps at two ``pt_in`` ports, from the pin through its port buffer to the first stage, in both modes (run R12, sign-off on 6f14dd5). The miss is open.
+The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. On the release layout ``pt_clk`` meets setup with +193.9 ps at SS and hold with +11.1 ps at FF (run V1, the project's flat timing).
 
 Resets
 ------
@@ -169,7 +169,7 @@ Scan
 
 The block has 21 chains, each within one clock domain. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Capture takes ``scan_en`` low with ``scan_mode`` held high. Only the ``func`` and ``shift`` modes are timed.
 
-The chains were read from each level's stitched chain list (``scan_chains.tsv``), the partition's of run E5 and the top's of run R12, both as run K6 shifted them through the final netlists.
+The chains were read from each level's stitched chain list (``scan_chains.tsv``), both of run V1, as its scan shift check shifted them through the final netlists.
 
 .. list-table::
    :header-rows: 1

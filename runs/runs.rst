@@ -359,6 +359,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - V1
+     - both
+     - e075cc9 (v1.0), clean checkout, empty build folder
+     - whole sign-off of both levels, own checks, hand-off
+     - +146.6 engine, +155.4 top (sign-off)
+     - 0
+     - +10.2 engine, +9.9 top (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -380,3 +390,4 @@ Records
    signoff_top
    checks_final
    top_eco_closure
+   release_1_0

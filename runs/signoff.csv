@@ -20,11 +20,11 @@ rpe_top,core_area_um2,128442
 rpe_top,die_area_um2,128442
 rpe_top,excepted_endpoints,112
 rpe_top,exceptions,8
-rpe_top,hold_slack_ns,-0.000619
+rpe_top,hold_slack_ns,0.009907
 rpe_top,max_delays_ns,1.25
 rpe_top,period_ns,1.25
 rpe_top,power_mw,232.554
-rpe_top,setup_slack_ns,0.072682
+rpe_top,setup_slack_ns,0.155426
 rpe_top,synth_cells,26581
 rpe_top,timed_endpoints,38310
 rpe_top,wire_length_um,914888
