@@ -369,6 +369,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - R18
+     - rpe_top
+     - V1's top from its clock tree stage, with d9d7ca0 and 54bfea6
+     - final, own checks flat timing and levels (pass)
+     - +149.7 (extracted)
+     - 0
+     - +10.3 (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
