@@ -270,7 +270,7 @@ The macros have only a typical Liberty view, derated by 10%, and the timing mode
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The project's constraints count every port delay from the clock arrival at a reference register, the register nearest the mean arrival of the clock's registers, which they find on the built clock tree with a helper of the sign-off tool. The chip does not have that helper. The hand-off build therefore writes each level's constraints afresh from its final layout, one file for each mode and corner (such as ``rpe_top.func.slow.sdc``), in a session with that corner alone. In these files each such port delay is a number: the reference register's late clock arrival is added to an input's ``-max`` delay and its early arrival to the ``-min`` delay, and its early arrival is subtracted from an output's ``-max`` delay and its late arrival from the ``-min`` delay. The rest of each file is the project's constraints for that mode as the timer holds them, clocks, uncertainties, case analysis, drivers, loads, exceptions and derates, and no file sources another. The first lines of each file name the reference register of each clock, its arrivals, the mean arrival of the clock's registers and the root of the clock's tree.
+The project's constraints count every port delay from the clock arrival at a reference register, the register nearest the mean arrival of the clock's registers, which they find on the built clock tree with a procedure that the sign-off tool provides. The chip does not have that procedure. The hand-off build therefore writes each level's constraints afresh from its final layout, one file for each mode and corner (such as ``rpe_top.func.slow.sdc``), in a session with that corner alone. In these files each such port delay is a number: the reference register's late clock arrival is added to an input's ``-max`` delay and its early arrival to the ``-min`` delay, and its early arrival is subtracted from an output's ``-max`` delay and its late arrival from the ``-min`` delay. The rest of each file is the project's constraints for that mode as the timer holds them, clocks, uncertainties, case analysis, drivers, loads, exceptions and derates, and no file sources another. The first lines of each file name the reference register of each clock, its arrivals, the mean arrival of the clock's registers and the root of the clock's tree.
 
 The timer also removes the clock pessimism of the part of the tree that the reference register shares with the register of an output. A number cannot carry that, so the output delays keep only the removal on the root that every clock pin of the clock shares. Output paths can therefore read some picoseconds lower with the shipped files than in the flow, never higher. A second session of the build times the final layout with each shipped file and stops the build unless the worst setup and hold slack, and those of the input paths, are within 1 ps of the flow's, and no output figure is more than 1 ps higher.
 
