@@ -117,5 +117,5 @@ Hand-off
 After the release
 -----------------
 
-Run R18 took the release's build and made the top again from its clock tree stage with the two ECO changes (commits d9d7ca0 and 54bfea6), because the second one changes a script that the clock tree stage reads. Its trim left the partitions within 1 ps of their aim at SS and ``lite_clk`` 5.0 ps from ``clk`` at the worse of SS and FF, in the flow's own measure. The project's flat timing passes on it (hold at FF +10.3 ps on ``clk`` and +11.1 ps on ``pt_clk``), and the levels check passes: the partitions 6.1 to 10.0 ps before the top's registers at SS and 2.9 to 8.6 ps at FF, ``lite_clk`` 0.1 ps after ``clk`` at SS and 7.4 ps before it at FF where the two meet. The sign-off's ``electrical`` and ``slack`` checks pass on R18 (``--only electrical,slack``: setup +155.2 ps, hold +9.9 ps). No whole sign-off has been run on R18.
+Run R18 took the release's build and made the top again from its clock tree stage with the two ECO changes (commits d9d7ca0 and 54bfea6), because the second one changes a script that the clock tree stage reads. Its trim left the partitions within 1 ps of their aim at SS and ``lite_clk`` 5.0 ps from ``clk`` at the worse of SS and FF, in the flow's own measure. The project's flat timing passes on it (hold at FF +10.3 ps on ``clk`` and +11.1 ps on ``pt_clk``), and the levels check passes: the partitions 6.1 to 10.0 ps before the top's registers at SS and 2.9 to 8.6 ps at FF, ``lite_clk`` 0.1 ps after ``clk`` at SS and 7.4 ps before it at FF where the two meet. The sign-off's ``electrical`` and ``slack`` checks pass on R18 (``--only electrical,slack``: setup +155.2 ps, hold +9.9 ps). A whole sign-off of R18, run from a checkout of e075cc9 with the two ECO scripts of 54bfea6, the pending list and the re-recorded figures of main, ended in SIGNOFF OPEN: 29 checks passed, and only ``ir`` is open, under its 'tool:' row (2.18% VDD, 2.45% VSS at the partitions' centre nodes). That run is not a release run.
 
