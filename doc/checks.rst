@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Seven short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, the restricted cell list with its SLVT bar, and the static drop of the top's own cells, which stands in where the sign-off's drop analysis cannot serve the hardened partitions. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
+The sign-off command judges most of the block. Seven short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, the restricted cell list with its SLVT bar, and the static drop of the top's own cells. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
 
 The scripts are Python 3 with the standard library, Tcl for the timer and the layout database, and shell for the tests. Outputs and logs go to ``build/checks``.
 
@@ -121,9 +121,9 @@ Its test makes every third RVT cell of the engine netlist SLVT, and must see the
 Static drop of the top
 ----------------------
 
-The sign-off's drop analysis loads each hardened partition's whole current at one node at the partition's centre, so its worst figure for the top lies at those nodes, while a partition's current really enters the top's grid through the joins between the top's M7 straps and the partition's M6 strap pins. This check stands in for the part of the figure that belongs to the top's own cells. It runs the layout tool's static analysis on the top's final database at the typical corner, with the cells' power at the tool's default activity, each rail fed from the chip's bump plan (``scripts/bump_sources.py``, three points along the M9 strap under each 16 um pad), and the platform's layer resistances, with M8 and M9 taken at M7's resistance a square, since the platform gives them none. The partitions draw nothing in it, because their timing models carry no power. It reports the worst drop over the pins of the top's own cells on each rail and fails above 2.0% (``DROP_LIMIT``), the top's share of the 3% in the specification (Power and IR drop).
+The sign-off's drop analysis judges the whole block, partitions included. This check gives the share of the top's own cells alone, from a second analysis with its own inputs, and was written while the sign-off's figure was open: the sign-off loads each partition's current at the middle of its M6 strap pins, and on the partition's first, thin M6 straps its worst figure lay at the partitions. It runs the layout tool's static analysis on the top's final database at the typical corner, with the cells' power at the tool's default activity, each rail fed from the chip's bump plan (``scripts/bump_sources.py``, three points along the M9 strap under each 16 um pad), and the platform's layer resistances, with M8 and M9 taken at M7's resistance a square, since the platform gives them none. The partitions draw nothing in it, because their timing models carry no power. It reports the worst drop over the pins of the top's own cells on each rail and fails above 2.0% (``DROP_LIMIT``), the top's share of the 3% in the specification (Power and IR drop).
 
-It does not cover the partitions' current through the top's grid, which is most of the block's current, nor the workload's activity, so it is a lower bound on the top's drop, not a sign-off figure. The record of the top's closure with an ECO stage gives the trace behind it.
+It does not cover the partitions' current through the top's grid, which is most of the block's current, nor the workload's activity, so it is a lower bound on the top's drop, not a sign-off figure. The record of the top's closure with an ECO stage gives the trace behind it, and ``make joins`` shows how the sign-off's analysis divides each partition's current among its joins.
 
 Its test feeds the same layout from one bump a rail, which must fail on VDD.
 

@@ -83,7 +83,7 @@ The partition has 229 signal pins, all on M5 on its south edge. They take the 34
 Power grid
 ~~~~~~~~~~
 
-The rails are on M1 and M2 along the rows. M5 straps (0.12 um) and M6 straps (0.288 um) of each net stand 5.4 um apart and cover the partition, and the M6 straps are the partition's supply pins. Every macro's M4 supply pins run east to west and are joined from the M5 straps that cross them. Taps (``TAPCELL_ASAP7_75t_R``) are inserted at a distance of 25 um and at every row end. The early sign-off run on the globally placed partition judged the tap rule of 30 um and passed it.
+The rails are on M1 and M2 along the rows. M5 straps (0.12 um) of each net stand 5.4 um apart, and M6 straps (0.544 um, the widest in M6's width table) 2.7 um apart, and both cover the partition. The M6 straps are the partition's supply pins. M6 carries no signal inside the partition, so its straps can be that wide and dense. The first grid had M6 straps of 0.288 um at 5.4 um, and at the top most of the drop between the top's M7 straps and a partition lay along those thin pins (integration notes, Power). Every macro's M4 supply pins run east to west and are joined from the M5 straps that cross them. Taps (``TAPCELL_ASAP7_75t_R``) are inserted at a distance of 25 um and at every row end. The early sign-off run on the globally placed partition judged the tap rule of 30 um and passed it.
 
 Scan
 ----

@@ -216,7 +216,7 @@ The block has one supply, VDD, and one ground, VSS. It carries its own grid up t
 
 The drop analysis assumes the chip's bump array over the block. The bumps of each rail stand 50 um apart in both directions, and the VDD and VSS arrays are offset from each other by 25 um in both directions. Each bump has a 16 um pad centred over a crossing of its own net's M8 and M9 straps, with the first VDD bump at (20, 20) um and the first VSS bump at (45, 45) um from the block's lower left corner. That gives 55 VDD and 40 VSS bumps. The analysis models each pad as three points along its M9 strap, 6 um apart. The chip must feed the block at least that densely. If it feeds the block at wider spacing, the drop inside the block rises and must be analysed again.
 
-Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off (run E5). On the earlier grid of single 1.6 um straps 50 um apart, fed from one point a bump, the top dropped 16.7% on VDD and 22.1% on VSS (run R12), most of it along M8 and M9. The release figures on the present grid are given in the README. The analysis loads each partition's whole current at one node at the partition's centre, where the top's worst drop then lies, while the partition's current really enters the top's grid through the 368 to 384 joins of each net between the top's M7 straps and the partition's M6 strap pins. A trace with partitions drawing no current put the top's own cells at 1.1% (runs, top closure with an ECO stage).
+Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off on its first grid (run E5) and 0.51% on VDD and 0.58% on VSS on the present one (run R19). On the earlier top grid of single 1.6 um straps 50 um apart, fed from one point a bump, the top dropped 16.7% on VDD and 22.1% on VSS (run R12), most of it along M8 and M9. With the present top grid and the partition's first M6 straps (0.288 um, 5.4 um apart) it dropped 2.18% on VDD and 2.45% on VSS (release run V1), the worst at the partitions. The analysis loads each partition's current at the middle of each of its M6 strap pins, and from there the current runs along the pins to the nearest of the top's M7 straps: the tenth of the joins nearest the middle carried 54 to 71% of a partition's current (``make joins``, which reads the analysis's current files). The partition's M6 straps are now 0.544 um wide and 2.7 um apart, which quarters the pins' resistance and doubles the joins (713 to 744 a net), and the top dropped 1.09% on VDD and 1.42% on VSS (run R19), within its 2.0%.
 
 The analysis uses 1.5 mW per transition bank, 0.8 mW per other engine macro and 1.2 mW per header macro, and the activity of the workload run for the cells. On the workload a partition draws 49.2 mW, 43.3 mW of it in its macros (run E5, sign-off), and the block 232.6 mW, 210.8 mW of it in macros, with each partition at that figure (run R12, sign-off on 6f14dd5). Both are estimates, as are the drops, because the macros' share is their typical-only Liberty figure with the requirements' powers added on top.
 

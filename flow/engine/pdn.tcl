@@ -8,11 +8,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps, M6 straps are the partition's supply pins
+# M6 carries no signal here, so its straps take the widest width the layer's width
+# table allows (0.544 um) at half the M5 pitch. at the top each partition's current
+# runs along these pins to the top's M7 straps, and on 0.288 um straps at 5.4 um the
+# M6 pins were most of the top's drop between its M7 straps and the partition.
 define_pdn_grid -name core -voltage_domains CORE -pins M6 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
