@@ -26,6 +26,13 @@ signoff-engine: handoff-engine engine-abstract
 signoff-top: handoff-top
 	signoff run signoff/rpe_top.toml
 
+# how the top's sign-off drop analysis divides each partition's current among the joins
+# between the top's M7 straps and the partition's M6 strap pins, read from its current files
+.PHONY: joins
+joins:
+	for net in VDD VSS; do python3 -B scripts/join_currents.py $(BUILD)/signoff/rpe_top/ir/$$net.current.csv \
+		$(BUILD)/rpe_top/final/rpe_top.def $(BUILD)/rpe_engine/views/rpe_engine.lef || exit 1; done
+
 # the manifest lists every file handed off, with its size, hash and the stage that made it
 handoff:
 	$(MAKE) engine-done
