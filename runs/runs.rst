@@ -379,6 +379,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - R19
+     - both
+     - 205ab69 with the partition's M6 straps 0.544 um wide and 2.7 um apart (committed 7a0181d), both levels rebuilt from the partition's grid stage
+     - whole sign-off of the partition (PASS); the top's ir, grid, routing and drc by --only (pass)
+     - +146.2 engine (sign-off), +155.3 top (extracted)
+     - 0
+     - +10.3 engine (sign-off, FF), +10.3 top (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------

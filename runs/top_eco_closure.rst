@@ -113,3 +113,43 @@ The analysis was then run again outside the sign-off on R15's database and power
 Most of the drop lay on M8 and M9, and the one-point feed doubled it. The grid now carries its supply on 2 um straps of M8 and M9, 10 um apart, VDD and VSS alternating (M8 allows no strap wider than 2 um, and groups of straps 3 um apart lost every second strap in the grid generator). The bumps stand over crossings of their own net's straps, 50 um apart on each rail and staggered by 25 um, and each is modelled as three points along its M9 strap under a 16 um pad (``scripts/bump_sources.py``). With that grid the trace puts the worst drop at the single nodes where the analysis loads each partition's whole 70 mA, while the top's cells stay under 2.0%. Each partition's real current enters the top through its 368 to 384 joins per net, not at one node. That part of the figure belongs to the analysis, and it stays open with a reason that starts with 'tool:'. The trace above stands in for it, and is not a sign-off figure. The release run's sign-off figure is recorded with the release.
 
 The trace runs used a copy of the sign-off's own script with changed inputs, outside the project, and are not repeatable from the repository. The stand-in figures rest on the approximate resistances of the fifth row rather than on the final grid, which only the release run's sign-off has analysed.
+
+The drop at the partitions after the release
+--------------------------------------------
+
+The release run V1 read 2.18% on VDD at ``u_engine_3`` and 2.45% on VSS at ``u_engine_2`` against 2.0%, at the points where the analysis loads each partition, and the row stood open with a reason that called this the analysis's doing. The current files of V1's sign-off were then read with ``scripts/join_currents.py`` (``make joins``), which sums the current of every M6 to M7 join inside each partition's outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, net
+     - Joins a partition
+     - Largest join (mA)
+     - Median join (mA)
+     - Share of the largest tenth
+   * - V1, VDD
+     - 368 to 384
+     - 1.36 to 2.84
+     - 0.031 to 0.039
+     - 54 to 63%
+   * - V1, VSS
+     - 368 to 384
+     - 1.81 to 7.02
+     - 0.034 to 0.046
+     - 56 to 71%
+   * - R19, VDD
+     - 713 to 744
+     - 1.26 to 1.47
+     - 0.037 to 0.041
+     - 49 to 51%
+   * - R19, VSS
+     - 713 to 744
+     - 0.99 to 3.95
+     - 0.036 to 0.040
+     - 45 to 57%
+
+An even division would give each join about 0.19 mA on V1 and the largest tenth 10%. The largest currents of V1 lay on the joins under the M7 strap nearest the middle of the partition, and on the M6 segments between that strap and the middle of each strap pin: on ``u_engine_3`` each of the 16 VDD pins carried 2.7 to 3.2 mA over the 0.97 um from x = 403.272 um to the M7 strap at x = 402.3 um. The analysis loads each partition's current at the middle of each of its M6 strap pins, not at one node, and the current then runs along the pins. A 0.288 um M6 pin has 1.3 ohm a micron, so the current reached only the nearest M7 straps.
+
+Three analyses were then run outside the project on V1's database, with a copy of the sign-off's own script and changed layer resistances; they are not repeatable from the repository, and only the sign-off run R19 below is a sign-off figure. M6 at 0.265 times its resistance and V6 at 0.26 times (a 0.544 um strap at half the pitch, with the cuts that its width brings) gave 1.09% on VDD; M6 alone at 0.265 times gave 1.11%; V6 alone at 0.26 times gave 2.14%. The partition's thin M6 pins, not the joins' vias, set the figure.
+
+M6 carries no signal inside the partition, so its straps now take the widest width in M6's width table, 0.544 um, 2.7 um apart (commit 7a0181d). Run R19 rebuilt both levels with it. The partition's sign-off passed whole, with its own drop at 0.51% on VDD and 0.58% on VSS (limit 1.0%). The top's sign-off, by ``--only ir``, read 1.09% on VDD at ``u_engine_3`` and 1.42% on VSS at a cell of the top's own in the centre channel at the die's south edge, both within 2.0%, and the pending row was removed. The top's grid, routing and drc checks passed on R19 by ``--only``. The whole sign-off of both levels from a clean checkout is recorded with the run that made it.
