@@ -131,8 +131,8 @@ test-check-slvt:
 	sh tests/scripts/test_slvt_share.sh $(TEST_ENGINE_NETLIST) $(CHECKS)/test_slvt \
 		$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_MAX) $(addprefix --lef ,$(KIT_CELL_LEF))
 
-# static drop of the top's own cells, fed from the bump pads, standing in for the part
-# of the sign-off's analysis that loads each partition at one node
+# static drop of the top's own cells alone, fed from the bump pads; the sign-off's
+# analysis judges the whole block, partitions included
 DROP_LIMIT ?= 2.0
 FINAL_TOP_ODB ?= $(BUILD)/rpe_top/final/rpe_top.odb
 supply_drop = DROP_ODB=$(FINAL_TOP_ODB) DROP_SDC=constraints/rpe_top.func.sdc DROP_WORK=$(1) DROP_LIMIT_PCT=$(DROP_LIMIT) \

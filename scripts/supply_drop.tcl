@@ -1,7 +1,7 @@
 # static drop of the top's own cells, fed from the bump pads
-# the partitions draw nothing here, since their timing models carry no power. the
-# sign-off's analysis loads each partition's current at one node at its centre, and
-# this check stands in for it on the top's own cells only.
+# the partitions draw nothing here, since their timing models carry no power, so this
+# gives the top's own cells' share of the drop, which the sign-off's analysis of the
+# whole block, partitions included, does not separate.
 set corners typical
 source flow/common/libraries.tcl
 read_db $::env(DROP_ODB)
