@@ -389,6 +389,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - V2
+     - both
+     - 64ecd2b (v1.1), clean checkout, empty build folder
+     - whole sign-off of both levels (SIGNOFF PASS at both), own checks (all pass), hand-off
+     - +146.2 engine, +170.1 top (sign-off)
+     - 0
+     - +10.3 engine, +7.7 top (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -411,3 +421,4 @@ Records
    checks_final
    top_eco_closure
    release_1_0
+   release_1_1

@@ -6,25 +6,25 @@ rpe_engine,core_area_um2,18742.4
 rpe_engine,die_area_um2,21783.2
 rpe_engine,excepted_endpoints,0
 rpe_engine,exceptions,4
-rpe_engine,hold_slack_ns,0.010239
+rpe_engine,hold_slack_ns,0.010341
 rpe_engine,period_ns,1.25
 rpe_engine,power_mw,49.2113
-rpe_engine,setup_slack_ns,0.146633
+rpe_engine,setup_slack_ns,0.14617
 rpe_engine,synth_cells,17592
 rpe_engine,timed_endpoints,21216
 rpe_engine,wire_length_um,263031
 rpe_top,bench_decision_cycles,16
 rpe_top,bench_scan_bytes_per_cycle,4
-rpe_top,cell_area_um2,5931.38
+rpe_top,cell_area_um2,5906.75
 rpe_top,core_area_um2,128442
 rpe_top,die_area_um2,128442
 rpe_top,excepted_endpoints,112
 rpe_top,exceptions,8
-rpe_top,hold_slack_ns,0.009907
+rpe_top,hold_slack_ns,0.007672
 rpe_top,max_delays_ns,1.25
 rpe_top,period_ns,1.25
-rpe_top,power_mw,232.554
-rpe_top,setup_slack_ns,0.155426
-rpe_top,synth_cells,26581
+rpe_top,power_mw,232.44
+rpe_top,setup_slack_ns,0.1701
+rpe_top,synth_cells,26421
 rpe_top,timed_endpoints,38310
-rpe_top,wire_length_um,914888
+rpe_top,wire_length_um,900026
