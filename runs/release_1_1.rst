@@ -72,6 +72,11 @@ Figures
      - 255.312 x 85.320
      - 530.928 x 241.92 (128,442 um2)
 
+After V2, both levels were run again on V2's build and the same checkout with ``signoff run --release``, whose bars leave nothing open, each into a folder of its own. Both ended the same way::
+
+    SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rpe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Excerpts of the top's report::
 
     PASS  slack        42 of 42 items passed, 545 s
