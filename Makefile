@@ -37,7 +37,7 @@ joins:
 handoff:
 	$(MAKE) engine-done
 	$(MAKE) handoff-top
-	tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff "$$(git describe --always --dirty)" \
+	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff "$$commit$${status:+-dirty}" \
 		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence

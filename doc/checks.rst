@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Seven short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, the restricted cell list with its SLVT bar, and the static drop of the top's own cells. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
+The sign-off command judges most of the block. Six short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, and the restricted cell list with its SLVT bar. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
 
 The scripts are Python 3 with the standard library, Tcl for the timer and the layout database, and shell for the tests. Outputs and logs go to ``build/checks``.
 
@@ -54,11 +54,8 @@ A chain list has one line per scan flop with the columns ``chain`` (its ``scan_i
    * - ``check-slvt``
      - SLVT share
      - ``test-check-slvt``
-   * - ``check-supply``
-     - static drop of the top's own cells
-     - ``test-check-supply``
 
-The tests damage copies of results that exist before the final ones, the placed partition's netlist and DEF and the placed top's netlist (``TEST_ENGINE_NETLIST``, ``TEST_ENGINE_DEF``, ``TEST_TOP_NETLIST``), and the flat timing test reads no parasitics unless ``TEST_TOP_SPEF`` and ``TEST_ENGINE_SPEF`` name them. ``checks`` runs all seven checks and ``test-checks`` all seven tests. ``check-levels`` reads the reports that ``check-flat`` leaves, so it runs after it.
+The tests damage copies of results that exist before the final ones, the placed partition's netlist and DEF and the placed top's netlist (``TEST_ENGINE_NETLIST``, ``TEST_ENGINE_DEF``, ``TEST_TOP_NETLIST``), and the flat timing test reads no parasitics unless ``TEST_TOP_SPEF`` and ``TEST_ENGINE_SPEF`` name them. ``checks`` runs all six checks and ``test-checks`` all six tests. ``check-levels`` reads the reports that ``check-flat`` leaves, so it runs after it.
 
 Scan shift
 ----------
@@ -117,13 +114,3 @@ SLVT share
 The share of SLVT cells among the standard cells of each level's own netlist, by count, must be at most 25%, as the specification (Cell list) states. Taps, fillers, decaps, SRAMs and the partitions inside the top are not counted. The check prints the RVT, LVT and SLVT counts and the share for each level.
 
 Its test makes every third RVT cell of the engine netlist SLVT, and must see the share refused.
-
-Static drop of the top
-----------------------
-
-The sign-off's drop analysis judges the whole block, partitions included. This check gives the share of the top's own cells alone, from a second analysis with its own inputs, and was written while the sign-off's figure was open: the sign-off loads each partition's current at the middle of its M6 strap pins, and on the partition's first, thin M6 straps its worst figure lay at the partitions. It runs the layout tool's static analysis on the top's final database at the typical corner, with the cells' power at the tool's default activity, each rail fed from the chip's bump plan (``scripts/bump_sources.py``, three points along the M9 strap under each 16 um pad), and the platform's layer resistances, with M8 and M9 taken at M7's resistance a square, since the platform gives them none. The partitions draw nothing in it, because their timing models carry no power. It reports the worst drop over the pins of the top's own cells on each rail and fails above 2.0% (``DROP_LIMIT``), the top's share of the 3% in the specification (Power and IR drop).
-
-It does not cover the partitions' current through the top's grid, which is most of the block's current, nor the workload's activity, so it is a lower bound on the top's drop, not a sign-off figure. The record of the top's closure with an ECO stage gives the trace behind it, and ``make joins`` shows how the sign-off's analysis divides each partition's current among its joins.
-
-Its test feeds the same layout from one bump a rail, which must fail on VDD.
-

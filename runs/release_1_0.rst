@@ -1,7 +1,7 @@
 Release 1.0 run
 ===============
 
-Run V1 is the release run of commit e075cc9 (tag ``v1.0``). It was made from a clean checkout with an empty build folder, by ``make signoff THREADS=8`` and then ``make handoff THREADS=8``. ``make signoff`` built both levels from synthesis to GDS, the top's ECO stage included, and ran the whole sign-off of the partition and then of the top. The top's sign-off failed, and the Makefile of that commit then stopped before the project's own checks, so ``make checks`` was run on the same build right after it. The Makefile now runs the checks whatever the sign-off gives.
+Run V1 is the release run of commit e075cc9. It was made from a clean checkout with an empty build folder, by ``make signoff THREADS=8`` and then ``make handoff THREADS=8``. ``make signoff`` built both levels from synthesis to GDS, the top's ECO stage included, and ran the whole sign-off of the partition and then of the top. The top's sign-off failed, and the Makefile of that commit then stopped before the project's own checks, so ``make checks`` was run on the same build right after it. The Makefile now runs the checks whatever the sign-off gives.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Release 1.1 run
 ===============
 
-Run V2 is the release run of commit 64ecd2b (tag ``v1.1``). It was made from a clean checkout of that commit, in a folder beside the project's locked limits, with an empty build folder, by ``make signoff THREADS=8`` and then ``make handoff THREADS=8``, with signoff 1.6d. ``make signoff`` built both levels from synthesis to GDS, the top's ECO stage included, ran the whole sign-off of the partition and then of the top, and then the project's own checks. It exited 0, and so did ``make handoff``, which rebuilt nothing.
+Run V2 is the release run of commit 64ecd2b. It was made from a clean checkout of that commit, in a folder beside the project's locked limits, with an empty build folder, by ``make signoff THREADS=8`` and then ``make handoff THREADS=8``, with signoff 1.6d. ``make signoff`` built both levels from synthesis to GDS, the top's ECO stage included, ran the whole sign-off of the partition and then of the top, and then the project's own checks. It exited 0, and so did ``make handoff``, which rebuilt nothing.
 
 Against release 1.0 (run V1, commit e075cc9) the commit holds the two ECO changes made after that release (slew repair on the nets that the scan ports hold constant, and the trim of ``lite_clk`` at SS and FF together), and the partition's M6 supply straps at 0.544 um, 2.7 um apart (runs, top closure with an ECO stage, The drop at the partitions after the release).
 
@@ -134,7 +134,7 @@ The project's own checks
 Hand-off
 --------
 
-``make handoff`` wrote 37 files with their manifest to ``build/handoff``: for each level the GDS, DEF, LEF, Liberty views, netlists, SPEF, the self-contained constraints for each mode and corner, the chain list and the cell-list script. The manifest names the commit as ``v1.0-12-g64ecd2b``, since the tag ``v1.1`` was set after the run.
+``make handoff`` wrote 37 files with their manifest to ``build/handoff``: for each level the GDS, DEF, LEF, Liberty views, netlists, SPEF, the self-contained constraints for each mode and corner, the chain list and the cell-list script. The manifest names the commit by the output of ``git describe`` in that checkout, which ends in the short hash ``g64ecd2b``.
 
 What stays open
 ---------------

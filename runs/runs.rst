@@ -361,7 +361,7 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 530.928 x 241.92
    * - V1
      - both
-     - e075cc9 (v1.0), clean checkout, empty build folder
+     - e075cc9, clean checkout, empty build folder
      - whole sign-off of both levels, own checks, hand-off
      - +146.6 engine, +155.4 top (sign-off)
      - 0
@@ -391,7 +391,7 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 530.928 x 241.92
    * - V2
      - both
-     - 64ecd2b (v1.1), clean checkout, empty build folder
+     - 64ecd2b, clean checkout, empty build folder
      - whole sign-off of both levels (SIGNOFF PASS at both), own checks (all pass), hand-off
      - +146.2 engine, +170.1 top (sign-off)
      - 0

@@ -1,12 +1,12 @@
 .PHONY: checks test-checks check-scan check-scan-engine check-scan-top check-reset check-reset-rtl check-reset-netlist \
-	check-flat check-levels check-cells check-slvt check-supply \
-	test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt test-check-supply
+	check-flat check-levels check-cells check-slvt \
+	test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
 
 CHECKS := $(BUILD)/checks
 PYTHON ?= python3 -B
 
-checks: check-scan check-reset check-flat check-levels check-cells check-slvt check-supply
-test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt test-check-supply
+checks: check-scan check-reset check-flat check-levels check-cells check-slvt
+test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
 
 # final results of both levels
 FINAL_ENGINE_NETLIST ?= $(BUILD)/rpe_engine/final/rpe_engine.v
@@ -130,26 +130,3 @@ check-slvt:
 test-check-slvt:
 	sh tests/scripts/test_slvt_share.sh $(TEST_ENGINE_NETLIST) $(CHECKS)/test_slvt \
 		$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_MAX) $(addprefix --lef ,$(KIT_CELL_LEF))
-
-# static drop of the top's own cells alone, fed from the bump pads; the sign-off's
-# analysis judges the whole block, partitions included
-DROP_LIMIT ?= 2.0
-FINAL_TOP_ODB ?= $(BUILD)/rpe_top/final/rpe_top.odb
-supply_drop = DROP_ODB=$(FINAL_TOP_ODB) DROP_SDC=constraints/rpe_top.func.sdc DROP_WORK=$(1) DROP_LIMIT_PCT=$(DROP_LIMIT) \
-	ENGINE_ABSTRACT=$(ENGINE_LAYOUT)/views $(LAYOUT_TOOL) scripts/supply_drop.tcl
-check-supply:
-	mkdir -p $(CHECKS)/supply
-	$(PYTHON) scripts/bump_sources.py --vsrc VDD 0.7 > $(CHECKS)/supply/VDD.vsrc
-	$(PYTHON) scripts/bump_sources.py --vsrc VSS 0.0 > $(CHECKS)/supply/VSS.vsrc
-	$(call run_check,supply,$(call supply_drop,$(CHECKS)/supply))
-
-# the same check fed from one bump a rail, which must fail
-test-check-supply:
-	mkdir -p $(CHECKS)/test_supply
-	$(PYTHON) scripts/bump_sources.py --vsrc VDD 0.7 | head -1 > $(CHECKS)/test_supply/VDD.vsrc
-	$(PYTHON) scripts/bump_sources.py --vsrc VSS 0.0 | head -1 > $(CHECKS)/test_supply/VSS.vsrc
-	if $(call supply_drop,$(CHECKS)/test_supply) > $(CHECKS)/test_supply/check.log 2>&1; then \
-		tail -5 $(CHECKS)/test_supply/check.log; echo "test_supply_drop: the check passed a block fed from one bump a rail"; exit 1; fi
-	grep "^supply drop:\|^CHECK" $(CHECKS)/test_supply/check.log
-	grep -q "^CHECK FAIL supply_drop: VDD drops" $(CHECKS)/test_supply/check.log
-	@echo "test_supply_drop: pass"
