@@ -395,12 +395,17 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable``: ingress open
+     - bit 0 ``enable``: ingress open; bits 7:4 ``skip``: while bit e is set, the bytes that engine e scans, the packets that ingress takes for engine e and the alerts of engine e are not counted
    * - ``0x00C``
      - ``STATUS``
      - RO
      - 
      - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: nothing of engine e is in the block, that is no beat or header of it waits in ingress, the parser, steering or the header matcher, every header vector has been released after its packet's combine and context save, and no alert of it waits in the alert merge
+   * - ``0x014``
+     - ``REVISION``
+     - RO
+     - 1
+     - design revision: 1 from release 1.2; release 1.1 does not list the address and reads 0 there
    * - ``0x020``
      - ``SNAPSHOT``
      - WO
@@ -415,7 +420,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``SNAP_BYTES``
      - RO
      - 0
-     - payload bytes scanned, all engines
+     - payload bytes scanned by the engines not skipped
    * - ``0x02C``
      - ``SNAP_DECISIONS``
      - RO
@@ -425,12 +430,12 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``SNAP_PACKETS``
      - RO
      - 0
-     - packets taken at ingress, discarded ones aside
+     - packets taken at ingress for the engines not skipped, discarded ones aside
    * - ``0x034``
      - ``SNAP_ALERTS``
      - RO
      - 0
-     - alerts sent on ``m_axis``
+     - alerts of the engines not skipped sent on ``m_axis``
    * - ``0x100 + 8 * i``
      - ``PREFIX_VALUE[i]``
      - RW
@@ -447,7 +452,11 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - 0
      - bits 15:0 ``RANGE_LOW[j]``, bits 31:16 ``RANGE_HIGH[j]``, j from 0 to 7
 
-The counters are 32 bits, wrap, and are cleared by a core reset. Control, comparator and snapshot registers are cleared by a core reset and kept through an AXI4-Lite reset.
+The counters are 32 bits, wrap, and are cleared by a core reset. Control, comparator and snapshot registers, ``skip`` included, are cleared by a core reset and kept through an AXI4-Lite reset.
+
+A packet, its payload bytes and its alerts belong to engine e when ``flow[1:0]`` of the packet is e. This holds for header-only alerts as for content alerts, and an alert's engine is bits 17:16 of the alert. ``skip`` leaves out the events of the engines whose bits are set from ``BYTES``, ``PACKETS`` and ``ALERTS``. ``CYCLES`` and ``DECISIONS`` count every engine. With ``skip`` at 0 every register reads as in release 1.1, apart from ``REVISION``.
+
+No port shows the cycle in which an engine scans a byte, so the effect of a ``CTRL`` write that changes ``skip`` is stated at the ports. Bytes, packets and alerts of packets taken at ingress after the write response on ``b`` are counted by the new ``skip``. Those of packets taken before it may be counted by either value: a byte scanned, or an alert sent, before the write is answered may or may not be counted.
 
 Table windows
 ~~~~~~~~~~~~~
@@ -527,6 +536,10 @@ Where requests meet
      - the packet starts from state 0 with an empty bitmap
    * - a context clear while packets are in the engine
      - a packet that has taken its states before the clear, because it has started or its context was read ahead, scans on with them, but its row stays invalid at its end and a packet of its flow that follows it by bypass takes state 0 and an empty bitmap; a packet that has not started and still waits for its states by the bypass has not taken them, so it also starts from state 0 with an empty bitmap, and its own row is saved normally; every packet that takes its states after the clear starts from state 0 with an empty bitmap unless a packet of its flow that started after the clear has saved, or hands its final states and bitmap on by the bypass; a packet that a clear has set to start from state 0 has taken its states at that clear, so a second clear before it starts marks it
+   * - a ``CTRL`` write that changes ``skip`` during traffic
+     - bytes, packets and alerts of packets taken at ingress after the write response are counted by the new ``skip``; those of packets taken before it may be counted by either value
+   * - ``SNAPSHOT`` written in the same cycle as a ``CTRL`` write is presented
+     - the slave takes one write at a time, in the order of the write channel, so the two are done one after the other; a ``SNAPSHOT`` written first copies counts made under the old ``skip`` alone, and one written after the ``CTRL`` write copies counts that follow the row above
    * - a core reset in mid-packet
      - each engine discards its beats until the next beat with ``packet_start``, which is processed
    * - an AXI4-Lite access in the first cycle after a reset ends
