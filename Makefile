@@ -16,15 +16,19 @@ all:
 	$(MAKE) test-cells synth engine-done
 	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks
 
-# whole sign-off runs, the partition first, since the top reads its report and views,
-# then the project's own checks, each run whatever the one before it gave
+# whole sign-off runs, the partition first, since the top reads its report and views, then
+# release 1.1's top, the ECO on it, and the project's own checks on the shipped top, each
+# run whatever the one before it gave
 signoff:
-	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) checks; own=$$?; \
-		test $$engine -eq 0 && test $$top -eq 0 && test $$own -eq 0
+	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) signoff-eco1; eco=$$?; \
+		$(MAKE) checks; own=$$?; \
+		test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$own -eq 0
 signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
 signoff-top: handoff-top
 	signoff run signoff/rpe_top.toml
+signoff-eco1: handoff-top eco1-views eco1-gds
+	signoff run signoff/rpe_top_eco1.toml
 
 # how the top's sign-off drop analysis divides each partition's current among the joins
 # between the top's M7 straps and the partition's M6 strap pins, read from its current files
@@ -33,19 +37,28 @@ joins:
 	for net in VDD VSS; do python3 -B scripts/join_currents.py $(BUILD)/signoff/rpe_top/ir/$$net.current.csv \
 		$(BUILD)/rpe_top/final/rpe_top.def $(BUILD)/rpe_engine/views/rpe_engine.lef || exit 1; done
 
-# the manifest lists every file handed off, with its size, hash and the stage that made it
+# the manifest lists every file handed off, with its size, hash and the stage that made it.
+# the top handed off is release 1.2's, the ECO on release 1.1's routed top.
 handoff:
 	$(MAKE) engine-done
-	$(MAKE) handoff-top
-	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff "$$commit$${status:+-dirty}" \
-		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
+	$(MAKE) handoff-eco1
+	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff \
+		"$$commit$${status:+-dirty}, release 1.2 (top from the ECO eco1 on release 1.1's routed top)" \
+		$(ENGINE_HANDOFF_SOURCES) $(ECO1_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence
 # proof, each level's constraints before routing, the floorplan targets, and the bench with its
 # coverage and mutants
-ci: test-cells synth eq early check-floorplan-engine
-	signoff run signoff/rpe_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rpe_engine
-	signoff run signoff/rpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_rpe_top
+# coverage and mutants, on release 1.1's top and on the patched top of the ECO alike; the
+# three runs share the machine side by side
+CI_GROUPS := lock,design,bench,coverage,mutants
+ci: test-cells synth eq early early-eco1 check-floorplan-engine eco1-source
+	signoff run signoff/rpe_engine.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_engine > $(BUILD)/ci_rpe_engine.log 2>&1 & engine=$$!; \
+	signoff run signoff/rpe_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top > $(BUILD)/ci_rpe_top.log 2>&1 & top=$$!; \
+	signoff run signoff/rpe_top_eco1.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top_eco1 > $(BUILD)/ci_rpe_top_eco1.log 2>&1 & eco=$$!; \
+	wait $$engine; engine=$$?; wait $$top; top=$$?; wait $$eco; eco=$$?; \
+	cat $(BUILD)/ci_rpe_engine.log $(BUILD)/ci_rpe_top.log $(BUILD)/ci_rpe_top_eco1.log; \
+	test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0
 
 # kit views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -71,6 +84,7 @@ TOP_NETLIST := $(BUILD)/rpe_top/synth/rpe_top.v
 
 include flow/layout.mk
 include scripts/checks.mk
+include flow/eco1.mk
 
 # the netlist that equivalence proves, the engine's placed one where the layout names it
 ENGINE_PLACED_NETLIST ?= $(ENGINE_NETLIST)
@@ -158,3 +172,6 @@ early-engine: $(ENGINE_EARLY)
 	signoff run signoff/rpe_engine.toml --early $(ENGINE_EARLY)
 early-top: $(TOP_EARLY)
 	signoff run signoff/rpe_top.toml --early $(TOP_EARLY)
+.PHONY: early-eco1
+early-eco1: $(ECO1_NETLIST)
+	signoff run signoff/rpe_top_eco1.toml --early $(ECO1_NETLIST)

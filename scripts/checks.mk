@@ -8,17 +8,19 @@ PYTHON ?= python3 -B
 checks: check-scan check-reset check-flat check-levels check-cells check-slvt
 test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
 
-# final results of both levels
+# final results of both levels, the top as shipped: release 1.2, the ECO on release 1.1's top
+SHIPPED_TOP := $(BUILD)/rpe_top_eco1
 FINAL_ENGINE_NETLIST ?= $(BUILD)/rpe_engine/final/rpe_engine.v
-FINAL_TOP_NETLIST ?= $(BUILD)/rpe_top/final/rpe_top.v
+FINAL_TOP_NETLIST ?= $(SHIPPED_TOP)/final/rpe_top.v
 FINAL_ENGINE_DEF ?= $(BUILD)/rpe_engine/final/rpe_engine.def
-FINAL_TOP_DEF ?= $(BUILD)/rpe_top/final/rpe_top.def
+FINAL_TOP_DEF ?= $(SHIPPED_TOP)/final/rpe_top.def
 ENGINE_CHAINS ?= $(BUILD)/rpe_engine/place_global/scan_chains.tsv
-TOP_CHAINS ?= $(BUILD)/rpe_top/place_global/scan_chains.tsv
+TOP_CHAINS ?= $(SHIPPED_TOP)/eco/scan_chains.tsv
 ENGINE_SPEF_SS ?= $(BUILD)/rpe_engine/final/rpe_engine_slow.spef
 ENGINE_SPEF_FF ?= $(BUILD)/rpe_engine/final/rpe_engine_fast.spef
-TOP_SPEF_SS ?= $(BUILD)/rpe_top/final/rpe_top_slow.spef
-TOP_SPEF_FF ?= $(BUILD)/rpe_top/final/rpe_top_fast.spef
+TOP_SPEF_SS ?= $(SHIPPED_TOP)/final/rpe_top_slow.spef
+TOP_SPEF_FF ?= $(SHIPPED_TOP)/final/rpe_top_fast.spef
+SHIPPED_TOP_RTL ?= $(ECO1_RTL)
 CHECK_ENGINE_LEF ?= $(BUILD)/rpe_engine/abstract/rpe_engine.lef
 
 # the tests damage copies of results that exist before the final ones
@@ -69,9 +71,9 @@ test-check-scan:
 
 # four-state reset check, on the RTL and on the final netlist
 check-reset: check-reset-rtl check-reset-netlist
-check-reset-rtl:
+check-reset-rtl: $(BUILD)/eco1/source/applied.txt
 	$(call run_check,reset_rtl,$(PYTHON) scripts/reset_check.py --bench scripts/reset_check_tb.sv --sim "$(SIM_RUN)" \
-		--work $(CHECKS)/reset_rtl $(TOP_RTL) $(sort $(wildcard sim/*.v)))
+		--work $(CHECKS)/reset_rtl $(SHIPPED_TOP_RTL) $(sort $(wildcard sim/*.v)))
 check-reset-netlist:
 	$(call run_check,reset_netlist,$(PYTHON) scripts/reset_check.py --bench scripts/reset_check_tb.sv --sim "$(SIM_RUN)" \
 		--work $(CHECKS)/reset_netlist --kit-models $(KIT_MODELS) $(addprefix --lef ,$(KIT_CELL_LEF)) \
