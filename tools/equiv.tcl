@@ -1,5 +1,8 @@
 set top $env(EQUIV_TOP)
 set job_template [file join [file dirname [info script]] $top.eq.yaml]
+if {[info exists env(EQUIV_JOB)]} {
+    set job_template [file join [file dirname [info script]] $env(EQUIV_JOB).eq.yaml]
+}
 
 # eqcheck refuses a path through a link, and inputs in its working folder itself
 set work [file normalize $env(EQUIV_WORK)]
