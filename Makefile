@@ -27,7 +27,7 @@ signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
 signoff-top: handoff-top
 	signoff run signoff/rpe_top.toml
-signoff-eco1: handoff-top eco1-views eco1-gds
+signoff-eco1: handoff-top eco1-views eco1-gds eco1-patched-synth
 	signoff run signoff/rpe_top_eco1.toml
 
 # how the top's sign-off drop analysis divides each partition's current among the joins

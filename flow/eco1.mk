@@ -41,25 +41,39 @@ ECO1_LAYOUT := $(BUILD)/rpe_top_eco1
 ECO1_START := $(TOP_LAYOUT)/final
 ECO1_START_CHAINS := $(TOP_LAYOUT)/place_global/scan_chains.tsv
 ECO1_CHAINS := $(ECO1_LAYOUT)/eco/scan_chains.tsv
+ECO1_PATCHED_SYNTH := $(ECO1_LAYOUT)/patch/rpe_top_synth.v
 ECO1_LEFS := $(KIT_CELL_LEF) $(foreach macro,$(TOP_MACROS),$(ASAP7)/lef/$(macro).lef) $(ENGINE_PHYSICAL)
 eco1_environment = $(top_environment) LAYOUT_OUT=$(ECO1_LAYOUT) LAYOUT_NETLIST=$(ECO1_NETLIST) \
 	ECO_START=$(ECO1_START) ECO_EDITS=$(ECO1_LAYOUT)/patch/edits.txt ECO_CHAINS=$(ECO1_START_CHAINS)
 
-.PHONY: eco1 eco1-synth eco1-patch eco1-final eco1-gds eco1-views handoff-eco1 check-floorplan-eco1 picture-eco1-routed
+.PHONY: eco1-patched-synth eco1 eco1-synth eco1-patch eco1-final eco1-gds eco1-views handoff-eco1 check-floorplan-eco1 picture-eco1-routed
 eco1-synth: $(ECO1_NETLIST)
 eco1-patch: $(ECO1_LAYOUT)/patch/edits.txt
+eco1-patched-synth: $(ECO1_PATCHED_SYNTH)
 eco1: $(ECO1_LAYOUT)/eco/rpe_top.odb
 eco1-final: $(ECO1_LAYOUT)/final/rpe_top.odb
 
-eco1_patch_inputs := flow/top/eco1_patch.py eco/eco1/registers.txt $(ECO1_NETLIST) $(TOP_NETLIST) \
+eco1_patch_inputs := flow/top/eco1_patch.py eco/eco1/registers.txt $(ECO1_NETLIST) \
 	$(ECO1_START)/rpe_top.v $(ECO1_LEFS)
 eco1_patch_settings := $(ECO1_LEFS)
 $(STAMPS)/eco1_patch.sha: $(ECO1_NETLIST) $(ECO1_START)/rpe_top.v
 $(ECO1_LAYOUT)/patch/edits.txt: $(STAMPS)/eco1_patch.sha
 	mkdir -p $(@D)
-	$(PYTHON) flow/top/eco1_patch.py --new $(ECO1_NETLIST) --old $(TOP_NETLIST) --database $(ECO1_START)/rpe_top.v \
+	$(PYTHON) flow/top/eco1_patch.py --new $(ECO1_NETLIST) --database $(ECO1_START)/rpe_top.v \
 		--registers eco/eco1/registers.txt $(addprefix --lef ,$(ECO1_LEFS)) --edits $@ --summary $(@D)/summary.txt
 	cat $(@D)/summary.txt | head -5
+
+# the same patch on release 1.1's synthesized netlist, which the sign-off's equivalence
+# compares register by register with the ECO's final netlist
+eco1_patched_synth_inputs := flow/top/eco1_patch.py eco/eco1/registers.txt $(ECO1_NETLIST) $(TOP_NETLIST) $(ECO1_LEFS)
+eco1_patched_synth_settings := $(ECO1_LEFS)
+$(STAMPS)/eco1_patched_synth.sha: $(ECO1_NETLIST) $(TOP_NETLIST)
+$(ECO1_PATCHED_SYNTH): $(STAMPS)/eco1_patched_synth.sha
+	mkdir -p $(@D)
+	$(PYTHON) flow/top/eco1_patch.py --new $(ECO1_NETLIST) --database $(TOP_NETLIST) \
+		--registers eco/eco1/registers.txt $(addprefix --lef ,$(ECO1_LEFS)) --edits $(@D)/synth_edits.txt \
+		--summary $(@D)/synth_summary.txt --netlist-out $@
+	cat $(@D)/synth_summary.txt | head -5
 
 eco1_eco_inputs := flow/top/eco1.tcl $(COMMON_LAYOUT) $(TOP_TIMING_SCRIPTS) flow/top/passthrough.tcl \
 	$(ECO1_LAYOUT)/patch/edits.txt $(ECO1_START)/rpe_top.odb $(ECO1_START)/rpe_top_slow.spef \
@@ -133,3 +147,15 @@ $(ECO1_LAYOUT)/final/rpe_top.png: $(ECO1_LAYOUT)/final/rpe_top.odb flow/common/p
 runs/pictures/rpe_top_eco1_routed.png: $(ECO1_LAYOUT)/final/rpe_top.png
 	convert $< -resize 900x $@
 check-floorplan: check-floorplan-eco1
+
+# the ECO's final netlist proved equal to the patched RTL, the partition a black box
+.PHONY: eq-eco1
+eq-eco1: $(BUILD)/eq/rpe_top_eco1/result.txt
+eco1_eq_inputs := tools/equiv.tcl tools/rpe_top_eco1.eq.yaml $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_RTL) $(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY)
+eco1_eq_settings := $(TOOL_VERSIONS)
+$(STAMPS)/eco1_eq.sha: $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_SOURCE_DONE)
+$(BUILD)/eq/rpe_top_eco1/result.txt: $(STAMPS)/eco1_eq.sha
+	EQUIV_TOP=rpe_top EQUIV_JOB=rpe_top_eco1 EQUIV_WORK=$(@D) EQUIV_NETLIST=$(ECO1_LAYOUT)/final/rpe_top.v \
+		EQUIV_STAGES=$(dir $(ECO1_NETLIST))stages EQUIV_RTL="$(ECO1_RTL)" \
+		EQUIV_LIBERTY="$(SLOW_LIBERTY)" EQUIV_MACRO_LIBERTY="$(TOP_MACRO_LIBERTY)" EQUIV_BLACKBOX=rpe_engine \
+		$(EQUIV)

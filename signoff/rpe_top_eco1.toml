@@ -1,8 +1,11 @@
 include = "signoff/rpe_top.limits.toml"
 design = "designs/rpe_top_eco1.json"
 
+# the equivalence check pairs registers with release 1.1's synthesized netlist carrying the
+# same patch; against the resynthesized netlist it left 20 registers unpaired. The rtl check
+# compares the final netlist with the patched RTL.
 [files]
-synth = "build/eco1/synth/rpe_top.v"
+synth = "build/rpe_top_eco1/patch/rpe_top_synth.v"
 def = "build/rpe_top_eco1/final/rpe_top.def"
 gds = "build/rpe_top_eco1/final/rpe_top.gds"
 

@@ -3,9 +3,9 @@
 
 No tool computes a functional patch, so this script does it for a named set of registers.
 The fan-in cone of each register's D input is taken from the resynthesized netlist, and
-the database gets a copy of every gate of it, except where a gate's function already
-exists in the start: a net whose structure equals one of the start's synthesized netlist
-is taken from the database, where synthesis's instance names survive. Registers new in
+the database gets a copy of every gate of it, except where the database already holds
+the same structure: a net whose gates and inputs, down to registers and ports, equal those
+of a net of the database, buffers passed through, is taken from the database. Registers new in
 the resynthesized netlist are added as scan flops. The result is a list of edits that the
 ECO stage applies, and a list of the start's cells that the new cones leave unread.
 """
@@ -20,6 +20,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|ASYNC)")
 DRIVE = re.compile(r"(x\d+f?|xp\d+)_ASAP7_75t_(R|L|SL)$")
+BUFFER = re.compile(r"^(BUF|HB)")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -58,6 +59,7 @@ class Netlist:
             text = channel.read()
         start = text.index("module ")
         body = text[text.index(";", start) + 1:]
+        self.directions = directions
         self.master = {}
         self.pins = {}
         self.driver = {}
@@ -89,6 +91,9 @@ class Netlist:
                         self.loads[bit_net].append((instance, bit_pin))
             self.pins[instance] = pins
 
+    def directions_of(self, master):
+        return self.directions.get(master, {})
+
     def is_boundary(self, instance):
         master = self.master[instance]
         return bool(SEQUENTIAL.match(master)) or "ASAP7" not in master
@@ -103,11 +108,14 @@ def function_of(master):
 
 
 class Structure:
-    """structural hash of every net of a synthesized netlist"""
+    """structural hash of every net of a netlist, buffers passed through"""
 
     def __init__(self, netlist):
         self.netlist = netlist
         self.memo = {}
+
+    def transparent(self, instance):
+        return BUFFER.match(self.netlist.master[instance]) is not None
 
     def of(self, net):
         if net in self.memo:
@@ -123,6 +131,11 @@ class Structure:
                 key = ("register", register_base(instance), pin)
             else:
                 self.memo[net] = None
+                if self.transparent(instance):
+                    (source,) = [n for p, n in netlist.pins[instance].items() if n != net]
+                    digest = self.of(source)
+                    self.memo[net] = digest
+                    return digest
                 function = function_of(netlist.master[instance])
                 if SYMMETRIC.match(function):
                     inputs = tuple(sorted(self.of(n) or "" for p, n in netlist.pins[instance].items() if n != net))
@@ -134,21 +147,119 @@ class Structure:
         return digest
 
 
+def escaped(name):
+    if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) or re.fullmatch(r"\d+'[bh][01]", name):
+        return name
+    return "\\" + name + " "
+
+
+def connection_text(connections):
+    """pins of a bus, split into bits when read, joined again"""
+    buses = defaultdict(dict)
+    plain = []
+    for pin, net in connections.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if match:
+            buses[match.group(1)][int(match.group(2))] = net
+        else:
+            plain.append((pin, escaped(net)))
+    for pin, bits in buses.items():
+        nets = ", ".join(escaped(bits[index]) for index in sorted(bits, reverse=True))
+        plain.append((pin, "{ " + nets + " }"))
+    return ",\n".join(f"    .{pin}({net})" for pin, net in plain)
+
+
+def write_patched(path, netlist, edits, sweep, output):
+    """the start's netlist with the edits applied, and the cells that they leave unread removed"""
+    pins = {instance: dict(connections) for instance, connections in netlist.pins.items()}
+    master = dict(netlist.master)
+    added = []
+
+    created_output = {}
+    for edit in edits:
+        if edit[0] == "flop":
+            _, register, cell, pin, output_net = edit
+            created_output[register] = output_net
+            master[register] = cell
+            pins[register] = {"QN": output_net, "CLK": "clk"}
+            added.append(register)
+    for edit in edits:
+        if edit[0] == "cell":
+            _, cell, cell_master, pin, output_net, connections = edit
+            master[cell] = cell_master
+            pins[cell] = {pin: output_net}
+            for other_pin, value in connections.items():
+                pins[cell][other_pin] = created_output[value[1]] if isinstance(value, tuple) else value
+            added.append(cell)
+        elif edit[0] == "data":
+            _, register, value = edit
+            pins[register]["D"] = created_output[value[1]] if isinstance(value, tuple) else value
+
+    # cells of the old cones that nothing reads any more
+    with open(path) as channel:
+        text = channel.read()
+    outputs = set(name_of(word) for line in re.findall(r"^\s*output\s+(?:\[([^\]]*)\]\s*)?([^;]+);", text, re.M)
+                  for word in line[1].split(","))
+    removed = set()
+    changed = True
+    while changed:
+        changed = False
+        read = defaultdict(int)
+        for instance, connections in pins.items():
+            if instance in removed:
+                continue
+            for pin, net in connections.items():
+                if pin not in (netlist.directions_of(master[instance]) or {}) or \
+                        netlist.directions_of(master[instance])[pin] != "OUTPUT":
+                    read[net] += 1
+        for instance in sweep:
+            if instance in removed:
+                continue
+            directions = netlist.directions_of(master[instance])
+            outputs_read = [net for pin, net in pins[instance].items() if directions.get(pin) == "OUTPUT"
+                            and (read[net] or net.split("[")[0] in outputs or net in outputs)]
+            if not outputs_read:
+                removed.add(instance)
+                changed = True
+
+    # the module rewritten: instances of the start in their order, then the new ones
+    start = text.index("module ")
+    header_end = text.index(";", start) + 1
+    body = text[header_end:]
+    declarations = [line for line in body.split("\n") if re.match(r"^\s*(input|output|wire)\b", line)]
+    wires = set()
+    for line in declarations:
+        for word in re.sub(r"^\s*(input|output|wire)\s*(\[[^\]]*\])?", "", line).rstrip(";").split(","):
+            wires.add(name_of(word))
+    lines = [text[:header_end]] + declarations
+    new_wires = sorted(set(net for instance in added for net in pins[instance].values()
+                           if net not in wires and not re.fullmatch(r"\d+'[bh][01]", net) and "[" not in net))
+    lines += [f"  wire {escaped(net)};" for net in new_wires]
+    for instance in list(netlist.master) + added:
+        if instance in removed:
+            continue
+        connections = connection_text(pins[instance])
+        lines.append(f"  {master[instance]} {escaped(instance)} (\n{connections}\n  );")
+    lines.append("endmodule")
+    with open(output, "w") as channel:
+        channel.write("\n".join(lines) + "\n")
+    return removed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--new", required=True, help="resynthesized netlist")
-    parser.add_argument("--old", required=True, help="synthesized netlist of the start")
     parser.add_argument("--database", required=True, help="netlist written from the start database")
     parser.add_argument("--registers", required=True, help="file of register name patterns whose next state changes")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--netlist-out", help="write the database netlist with the edits applied, for a synthesized start")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
     new = Netlist(arguments.new, directions)
-    old = Netlist(arguments.old, directions)
     database = Netlist(arguments.database, directions)
 
     patterns = []
@@ -171,13 +282,15 @@ def main():
     if missing:
         sys.exit(f"eco patch: registers new in the resynthesized netlist but not listed: {missing}")
 
-    old_structure = Structure(old)
+    database_structure = Structure(database)
     new_structure = Structure(new)
-    old_by_hash = {}
-    for net in old.driver:
-        digest = old_structure.of(net)
+    database_by_hash = {}
+    for net, (instance, pin) in database.driver.items():
+        if database_structure.transparent(instance):
+            continue
+        digest = database_structure.of(net)
         if digest:
-            old_by_hash.setdefault(digest, net)
+            database_by_hash.setdefault(digest, net)
 
     database_output = {}
     for net, (instance, pin) in database.driver.items():
@@ -196,10 +309,11 @@ def main():
             sys.exit(f"eco patch: constant {net} in a cone")
         if net not in new.driver:
             # an input port reaches the logic through its port buffer
+            # a synthesized start has no port buffers
             buffers = [i for i, p in database.loads.get(net, []) if database.master[i].startswith("BUF")]
-            if net not in new.ports or len(buffers) != 1:
+            if net not in new.ports or net not in database.ports or len(buffers) > 1:
                 sys.exit(f"eco patch: port {net} has no single port buffer in the database")
-            created[net] = database.pins[buffers[0]]["Y"]
+            created[net] = database.pins[buffers[0]]["Y"] if buffers else net
             return created[net]
         instance, pin = new.driver[net]
         if new.is_boundary(instance):
@@ -214,12 +328,10 @@ def main():
             created[net] = database_output[(instance, pin)]
             return created[net]
         digest = new_structure.of(net)
-        if digest in old_by_hash:
-            old_instance, old_pin = old.driver[old_by_hash[digest]]
-            if (old_instance, old_pin) in database_output:
-                created[net] = database_output[(old_instance, old_pin)]
-                reused.add(old_instance)
-                return created[net]
+        if digest in database_by_hash:
+            created[net] = database_by_hash[digest]
+            reused.add(database.driver[created[net]][0])
+            return created[net]
         cell = f"{arguments.prefix}{instance}"
         output = f"{arguments.prefix}net_{net}"
         created[net] = output
@@ -238,7 +350,7 @@ def main():
         base = master.split("_ASAP7")[0]
         if base not in SCAN_TWIN:
             sys.exit(f"eco patch: {register} maps to {master}, which has no scan twin")
-        twin = master.replace(base, SCAN_TWIN[base])
+        twin = master if arguments.netlist_out else master.replace(base, SCAN_TWIN[base])
         edits.append(("flop", f"{register}", twin, "QN", f"{arguments.prefix}net_{name_of(new.pins[register]['QN'])}"))
 
     for register in registers:
@@ -284,6 +396,9 @@ def main():
                 channel.write(f"data\t{register}\t{text(data)}\n")
         for instance in sorted(old_cone):
             channel.write(f"sweep\t{instance}\n")
+
+    if arguments.netlist_out:
+        write_patched(arguments.database, database, edits, old_cone, arguments.netlist_out)
 
     with open(arguments.summary, "w") as channel:
         channel.write(f"registers changed {len(changed_registers)}, added {len(added_registers)}\n")
