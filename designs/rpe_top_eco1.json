@@ -94,8 +94,7 @@
       "+test=passthrough",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=count_skip",
-      "+test=registers_1_1"
+      "+test=count_skip"
     ]
   },
   "spec": "doc/spec.rst",

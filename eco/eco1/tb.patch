@@ -17,11 +17,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Each run is chosen with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops it
 -after 45,000 ``clk`` cycles (60,000 for the accept and backpressure runs and 90,000 for the workload). Lines that start with ``CASE`` report what a directed
-+after 45,000 ``clk`` cycles (60,000 for the accept, backpressure and skip runs and 90,000 for the workload). Lines that start with ``CASE`` report what a directed
++after 45,000 ``clk`` cycles (60,000 for the accept and backpressure runs and 90,000 for the workload and skip runs). Lines that start with ``CASE`` report what a directed
  case saw.
  
  .. list-table::
-@@ -145,6 +147,20 @@
+@@ -145,8 +147,21 @@
     * - ``random``
       - random byte classes, transitions, accept pairs, rules, header rules and comparators, and 300 random
         packets of every kind, with random ``m_axis_tready``; run with ``+seed=1`` and ``+seed=2``
@@ -33,16 +33,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       both orders; two AXI4-Lite resets in traffic, which keep ``skip``; two core resets with every engine in
 +       mid-packet, which clear ``skip`` and the counters, with the discarded beats left out of the counts;
 +       after each reset a read of one of ``CTRL`` and ``REVISION`` and a write to the other, offered together
-+       in the first cycle
-+   * - ``registers_1_1``
-+     - with ``skip`` at 0, every register of release 1.1 read at its reset value, after loading and after
-+       traffic: ``ID``, ``SIZE``, ``CTRL``, ``STATUS``, ``SNAPSHOT`` and the ``SNAP_*`` registers, the
-+       comparators, unlisted addresses and samples of each table window; writes to read-only and unlisted
-+       addresses, and ones written outside the fields of ``CTRL`` and ``PREFIX_LENGTH``; ``REVISION`` reads 1
++       in the first cycle; then, after a core reset, with ``skip`` at 0, every register of release 1.1 read at its reset value,
++       after loading and after traffic: ``ID``, ``SIZE``, ``CTRL``, ``STATUS``, ``SNAPSHOT`` and the ``SNAP_*``
++       registers, the comparators, unlisted addresses and samples of each table window; writes to read-only and
++       unlisted addresses, and ones written outside the fields of ``CTRL`` and ``PREFIX_LENGTH``; ``REVISION``
++       reads 1
  
- The pass-through check runs in every run, as do the reset and handshake checks.
+-The pass-through check runs in every run, as do the reset and handshake checks.
++The pass-through check runs in every run, as do the reset and handshake checks. The read of release 1.1's registers closes the skip run rather than standing as a run of its own, because sign-off allows at most twelve bench runs.
  
-@@ -190,6 +206,21 @@
+ Figures
+ -------
+@@ -190,6 +205,21 @@
  the files in ``tests/cases`` from the working directory and writes no file. The same files run in the
  four-state simulator, whose command line is kept in ``tools/``.
  
@@ -64,7 +66,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Limits
  ------
  
-@@ -214,6 +245,12 @@
+@@ -214,6 +244,12 @@
  checked, since ingress lowers an engine's bit after one beat and keeps room for the two that follow. Longer
  runs are not tested.
  
@@ -236,16 +238,20 @@ diff -ruN a/tb/rpe_tb.sv b/tb/rpe_tb.sv
      longint limit;
 -    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure" ? 60000 : 45000;
 +    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure"
-+            || test_name == "count_skip" ? 60000 : 45000;
++            ? 60000 : test_name == "count_skip" ? 90000 : 45000;
      #(period_ns * limit);
      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
      $display("BENCH FAIL");
-@@ -1009,6 +1067,8 @@
+@@ -1009,6 +1067,12 @@
        "accept_burst": test_accept_burst();
        "passthrough": test_passthrough();
        "random": test_random();
-+      "count_skip": test_count_skip();
-+      "registers_1_1": test_registers_1_1();
++      "count_skip": begin
++        test_count_skip();
++        core_reset_pulse(6);
++        wait_cycles(20);
++        test_registers_1_1();
++      end
        default: fail($sformatf("no test named %s", test_name));
      endcase
      check_engine_status();
