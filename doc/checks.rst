@@ -8,7 +8,7 @@ The scripts are Python 3 with the standard library, Tcl for the timer and the la
 Inputs
 ------
 
-Every input is a make variable, so the checks run unchanged on whatever the layout names as final.
+Every input is a make variable, so the checks run unchanged on whatever the layout names as final. By default the top is the one shipped, release 1.2's, which the ECO on release 1.1's routed top writes to ``build/rpe_top_eco1``, with the ECO's own chain list. The four-state check of the RTL reads the patched RTL of release 1.2 (``SHIPPED_TOP_RTL``).
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +16,13 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
    * - Variable
      - Default
    * - ``FINAL_ENGINE_NETLIST``, ``FINAL_TOP_NETLIST``
-     - ``build/rpe_engine/final/rpe_engine.v``, ``build/rpe_top/final/rpe_top.v``
+     - ``build/rpe_engine/final/rpe_engine.v``, ``build/rpe_top_eco1/final/rpe_top.v``
    * - ``FINAL_ENGINE_DEF``, ``FINAL_TOP_DEF``
-     - ``build/rpe_engine/final/rpe_engine.def``, ``build/rpe_top/final/rpe_top.def``
+     - ``build/rpe_engine/final/rpe_engine.def``, ``build/rpe_top_eco1/final/rpe_top.def``
    * - ``ENGINE_CHAINS``, ``TOP_CHAINS``
-     - ``scan_chains.tsv`` of each level's detailed placement
+     - the partition's ``scan_chains.tsv`` of its global placement, and the one that the ECO writes (``build/rpe_top_eco1/eco/scan_chains.tsv``)
    * - ``ENGINE_SPEF_SS``, ``ENGINE_SPEF_FF``, ``TOP_SPEF_SS``, ``TOP_SPEF_FF``
-     - ``build/LEVEL/final/LEVEL_slow.spef`` and ``LEVEL_fast.spef``
+     - ``LEVEL_slow.spef`` and ``LEVEL_fast.spef`` in the final folder of the partition and of the ECO's top
    * - ``CHECK_ENGINE_LEF``
      - the partition's abstract, for the top's layout
    * - ``UTILIZATION_MAX``, ``LEVEL_SKEW_MAX``, ``MEETING_MAX``, ``SLVT_MAX``

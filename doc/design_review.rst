@@ -134,3 +134,38 @@ One fault was found by working cases while the specification was written, after 
      - serious
      - The matcher holds waiting packets per engine (one, and two since finding 17) and starts the oldest one whose engine has a credit, and ingress counts header room per engine.
      - bench test=backpressure
+
+Review of release 1.2
+---------------------
+
+The plan of release 1.2, counting by engine made as a functional ECO (specification, Release 1.2), was reviewed once more, in the same way, against the requirements, the plan and the released design (Design review of the architecture plan, Review of the release 1.2 plan). The plan was fixed for each finding before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The new scan flops go into one of the top's two ``clk`` chains of 3,616 flops, which become 3,621 and 3,616. The floorplan check allows a spread of one flop, the scan-shift check still reads release 1.1's chain list and refuses the chain, and the hand-off ships the old list, so a tester's patterns on that chain shift off by the added flops.
+     - serious
+     - The new flops are split over the two ``clk`` chains, two each (3,618 and 3,618), and the ECO writes its own chain list, which the scan-shift check, the floorplan check and the hand-off read.
+     - scan-shift check and floorplan check on the ECO's top, integration notes (Scan), run record of the ECO
+   * - E2
+     - A new skip flop beside the configuration logic takes its scan input from a chain flop a few um away and its data from the write-data register beside it. These short links miss hold at FF in one mode or the other, and a plan that times nothing first sees the miss in the sign-off's slack check, with buffers outside the planned cell count.
+     - serious
+     - The ECO reads release 1.1's extracted parasitics, times both modes at SS and FF, repairs setup and hold on the touched nets with the 6 ps hold margin and every start cell held, and times again after its own extraction. The cells-added bar leaves room for the repair buffers.
+     - slack check of the ECO's sign-off configuration, run record of the ECO with slack before and after
+   * - E3
+     - A release 1.1 driver reads ``SIZE`` and expects ``0x48``. With the revision in its bits 11:8 it would read ``0x148``, and a driver that takes the engine count as ``SIZE >> 4`` gets 20.
+     - minor
+     - ``SIZE`` stays as it is. The revision is a read-only register of its own at an address unlisted in release 1.1 (``REVISION`` at ``0x014``), which reads 0 on release 1.1 and 1 from release 1.2.
+     - bench test=count_skip, its closing read of every register of release 1.1 with ``skip`` at 0
+   * - E4
+     - Engine 0 is part way through a 1,460-byte payload when software sets ``skip[0]``. Which of its bytes are still counted depends on the cycle in which the engine scans each one, which no port shows, so a bench written from the interface specification cannot expect an exact value.
+     - minor
+     - The interface specification states the case at the ports: bytes scanned before the write is answered may or may not be counted, and the bytes, packets and alerts of packets taken at ingress after the write response are counted by the new ``skip``. The bench checks exact values at quiet points and the mid-packet case against those bounds.
+     - bench test=count_skip

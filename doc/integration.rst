@@ -139,14 +139,14 @@ Software bring-up
 Ingress stays closed after a core reset until ``CTRL.enable`` is set. After power-up, software brings the block up in this order:
 
 1. Release both resets, with all three clocks running. An access is taken once both domains are out of reset.
-2. Read ``ID`` and ``SIZE``, which gives ``GROUPS``.
+2. Read ``ID`` and ``SIZE``, which gives ``GROUPS``, and ``REVISION``, which reads 1 from release 1.2 and 0 on release 1.1.
 3. Write the prefix and range comparators.
 4. Write every row of the header rule tables of each zone that traffic can carry, with unused rules all zero so that their valid bit is clear.
 5. Write the engine tables through the broadcast window: the byte-class map, the transition banks of groups 0 to ``GROUPS`` - 1, the accept table and the rule table. Every row is written, with unused accept pairs and rules marked invalid.
 6. Write the context-clear command (table 12, row 0, word 0) through the broadcast window.
 7. Set ``CTRL.enable``.
 
-A later core reset clears the comparators and ``CTRL`` but keeps the tables, so steps 3, 6 and 7 are repeated after it. The context clear is redundant straight after a reset, which also clears the row-valid vectors, but it is harmless and keeps one sequence for both cases.
+A later core reset clears the comparators and ``CTRL``, ``skip`` included, but keeps the tables, so steps 3, 6 and 7 are repeated after it, and ``skip`` is written again with ``enable`` where software counts by engine. The context clear is redundant straight after a reset, which also clears the row-valid vectors, but it is harmless and keeps one sequence for both cases.
 
 Rows are written word by word in ascending order, and the last word writes the row. A row written through the broadcast window must not be interleaved with a row written to one engine, because each engine keeps one set of staged words for both windows.
 
@@ -169,7 +169,7 @@ Scan
 
 The block has 21 chains, each within one clock domain. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Capture takes ``scan_en`` low with ``scan_mode`` held high. Only the ``func`` and ``shift`` modes are timed.
 
-The chains were read from each level's stitched chain list (``scan_chains.tsv``), both of run V1, as its scan shift check shifted them through the final netlists.
+The chains were read from the partition's stitched chain list of release 1.1 and from the chain list that the ECO of release 1.2 writes for the top (``scan_chains.tsv``), as the scan-shift check shifted them through the final netlists. The ECO added two flops to each of the top's ``clk`` chains.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ The chains were read from each level's stitched chain list (``scan_chains.tsv``)
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - the top's core registers
-     - 3,616
+     - 3,618
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - the top's core registers
-     - 3,616
+     - 3,618
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
@@ -207,7 +207,7 @@ The chains were read from each level's stitched chain list (``scan_chains.tsv``)
      - the pass-through
      - 544
 
-All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, 3,616 flops each, set that figure: 3,616 cycles, or 36.16 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,232 ``clk`` flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.16 us a pattern.
+All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, 3,618 flops each, set that figure: 3,618 cycles, or 36.18 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,236 ``clk`` flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.18 us a pattern.
 
 Power
 -----
@@ -230,7 +230,7 @@ The timing models, one for each of the SS, TT and FF corners, were each written 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level in a folder of its own, ``build/handoff/rpe_top`` and ``build/handoff/rpe_engine``.
+``make handoff`` collects the views of each level in a folder of its own, ``build/handoff/rpe_top`` and ``build/handoff/rpe_engine``. The top's views are those of release 1.2, the ECO on release 1.1's routed top, with its own chain list, its resynthesized netlist and its own timing views. The partition's views are release 1.1's and do not change.
 
 .. list-table::
    :header-rows: 1

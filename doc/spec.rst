@@ -552,6 +552,74 @@ Scan
 
 Every register is a scan flop, each chain holds registers of one clock domain only, and the chains are stitched by location after the first global placement. Each engine has four chains on ``clk``. The top has two chains for its core registers, one for the AXI4-Lite front end and two for the pass-through's 1,088 registers, 21 chains in all. They are listed with their ports in the interface specification (Scan). Until the chains are stitched the RTL drives all ``scan_out`` bits low. Shift runs at 100 MHz in the ``shift`` mode above.
 
+Release 1.2: counting by engine
+-------------------------------
+
+Release 1.1 is signed off at both levels. Software places flows on engines through ``flow[1:0]``, but the counters gave only block totals, so it could not see how the load divides. Release 1.2 lets ``BYTES``, ``PACKETS`` and ``ALERTS`` leave out any subset of engines, and reports a revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - ``REVISION`` (``0x014``)
+     - bits 31:0
+     - RO
+     - 1
+     - unlisted in release 1.1, where it reads 0
+   * - ``CTRL`` (``0x008``)
+     - bits 7:4 ``skip[3:0]``
+     - RW
+     - 0
+     - while bit e is set, the bytes that engine e scans, the packets that ingress takes for engine e and the alerts whose flow has ``flow[1:0]`` equal to e are not counted
+
+The registers and the ordering of a ``CTRL`` write against traffic are stated in the interface specification (Registers, Where requests meet). ``SIZE`` is unchanged, so a release 1.1 driver reads the same values.
+
+In the RTL the skip bits sit beside ``enable`` in the configuration unit, and each count is gated where its event is registered: the byte sum of the four engines leaves out the skipped engines' bytes, ingress registers ``packet_taken`` only for a packet whose engine is not skipped, and the alert merge registers ``alert_sent`` only for an alert whose bits 17:16 name an engine that is not skipped. The counters themselves and their adders are unchanged.
+
+The change is made as a functional ECO on release 1.1's routed top. The partition, its views and its sign-off do not change. ``rtl/``, ``tb/``, ``model/``, the constraints and the flow scripts of release 1.1 stay as they are, so make still rebuilds the release 1.1 database. The RTL, model and bench changes are patches in ``eco/eco1/``, which make applies to a copy under the build folder.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO copies logic from the patched RTL synthesized as the top was. ``eco/eco1/registers.txt`` names the registers whose next state the patch changes or adds: the four skip flops, the byte sum, ``packet_taken``, ``alert_sent`` and bits 0 and 7:4 of the read word. A register left out would fail the equivalence of the ECO's netlist with the resynthesized one. For each named register the patch script takes the fan-in cone of its D input from the resynthesized netlist. A net of the cone whose structure (cells and their inputs, down to registers and ports, with buffers passed through) equals a net of the database is taken from the database. Every other gate of the cone is copied. The start's cells that fed the old cones and are read by nothing else are then removed. The structure is compared with the database itself and not with release 1.1's synthesized netlist, because the repairs of release 1.1 rewired some synthesized gates whose names survive.
+
+The ECO stage then works on release 1.1's final database of the top:
+
+1. It times both modes at SS and FF on release 1.1's extracted parasitics.
+2. It applies the edits. The new registers are scan flops, clocked from the clock leaf of ``enable``, and every new cell is placed at the mean of the cells it joins.
+3. The four new flops are split over the top's two ``clk`` chains, two each, ahead of the chain flop nearest to them, so that both chains stay at the same length. The stage writes its own chain list, which the scan-shift check, the floorplan check and the hand-off read.
+4. Every start cell is locked in place, and every start cell and net is held, but the nets that the edits touched. Setup and hold are repaired in both modes on those nets alone, hold with the start's 6 ps margin.
+5. The nets on new or changed cells are routed again incrementally. Fill is put back, and the final stage of the top extracts, times again and writes the netlist, SPEF, DEF, LEF and timing views. The layout is merged into GDS as for release 1.1.
+
+Cell counts and targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched read word binds the count. Resynthesis restructured the read multiplexer of bits 0 and 7:4, so few of its nets match the start's and most of those cones are copied whole, some 200 of the copied cells. A patch written by hand as the old word ORed with the new fields would be smaller, but it would not be the synthesized logic, and it was not attempted. The patch script's count, taken before the first ECO run, set the bars of the ECO's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Patch count
+     - Bar
+   * - cells added
+     - 241 logic cells and 4 flops copied, 47 start cells reused (first count); 247 and 4 copied, 42 reused once the structure was compared with the database
+     - at most 300, leaving 49 for repair buffers
+   * - cells removed
+     - 296 start cells in the old cones, removed where nothing else reads them
+     - at most 296
+   * - cells moved
+     - none
+     - 0
+
+The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check and by a proof of the equivalence tool (``make eq-eco1``). The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
+
+Pins and outline of the start are held by the sign-off's frozen check. Because the patch removes gates of the start, placement is held by the bar on moved cells rather than by the frozen placement. The cells removed are named in the run record of the ECO.
+
 Verification
 ------------
 
