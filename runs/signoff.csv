@@ -28,3 +28,18 @@ rpe_top,setup_slack_ns,0.1701
 rpe_top,synth_cells,26421
 rpe_top,timed_endpoints,38310
 rpe_top,wire_length_um,900026
+rpe_top_eco1,bench_decision_cycles,16
+rpe_top_eco1,bench_scan_bytes_per_cycle,4
+rpe_top_eco1,cell_area_um2,5922.18
+rpe_top_eco1,core_area_um2,128442
+rpe_top_eco1,die_area_um2,128442
+rpe_top_eco1,excepted_endpoints,112
+rpe_top_eco1,exceptions,8
+rpe_top_eco1,hold_slack_ns,0.007629
+rpe_top_eco1,max_delays_ns,1.25
+rpe_top_eco1,period_ns,1.25
+rpe_top_eco1,power_mw,232.446
+rpe_top_eco1,setup_slack_ns,0.128807
+rpe_top_eco1,synth_cells,26571
+rpe_top_eco1,timed_endpoints,38326
+rpe_top_eco1,wire_length_um,902787

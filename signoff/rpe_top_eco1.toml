@@ -175,3 +175,14 @@ max = 300
 [[goal]]
 figure = "cells_removed"
 max = 296
+
+# faults in the patch's new logic, which the bench's skip run must catch
+[[fault]]
+patch = "tests/faults/eco1_alert_engine.patch"
+build = "make eco1-source"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco1_byte_skip.patch"
+build = "make eco1-source"
+fails = "bench"
