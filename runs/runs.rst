@@ -399,6 +399,36 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - X1
+     - rpe_top_eco1
+     - ECO on release 1.1's final top (V2's database), patch reusing nets matched against the synthesized start
+     - final; sign-off logic group (rtl failed on 39 registers)
+     - +80.0 (extracted)
+     - 0
+     - +10.3 (extracted, FF)
+     - 15 edges over the adjusted capacity, with free tracks (incremental)
+     - 0
+     - 530.928 x 241.92
+   * - X2
+     - rpe_top_eco1
+     - ECO with reuse judged against the database (f8b8157)
+     - final; sign-off logic group (rtl and frozen pass, equiv against the resynthesized netlist failed on register pairing)
+     - +87.2 (extracted)
+     - 0
+     - +9.3 (extracted, FF, shift)
+     - 35 edges over the adjusted capacity, with free tracks (incremental)
+     - 0
+     - 530.928 x 241.92
+   * - X3
+     - rpe_top_eco1
+     - database of X2, equivalence against the patched synthesized start, bench of cc2b1e2
+     - whole sign-off of the ECO (SIGNOFF PASS), recorded
+     - +128.8 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF)
+     - as X2
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -418,6 +448,7 @@ Records
    checks_first
    signoff_engine
    signoff_top
+   eco1
    checks_final
    top_eco_closure
    release_1_0
