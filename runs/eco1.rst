@@ -155,7 +155,7 @@ The ECO stage's own timer, on release 1.1's extracted parasitics before the edit
      - +9.3
      - +9.3
 
-The new worst setup path runs from ``u_config.address[9]`` through eleven copied cells of the read multiplexer to ``control_word[0]``, where resynthesis had placed an OR tree ahead of the word. It meets the clock with 87 ps. Hold is unchanged, because the repaired new paths are no shorter than the start's worst.
+The new worst setup path runs from ``u_config.address[9]`` through eleven copied cells of the read multiplexer to ``control_word[0]``, where resynthesis had placed an OR tree ahead of the word. It meets the clock with 87 ps, and with 128.8 ps in the sign-off. Hold is unchanged, because the repaired new paths are no shorter than the start's worst. The four new flops hang on the clock leaf of ``enable``, which the stage routed again: its slew at TT rose to 42.7 ps at ``u_config.skip[3]`` (the sign-off's limit is 60 ps), against 32.2 ps for the worst clock pin of release 1.1's top. The tree was not rebalanced for them.
 
 Not done
 --------

@@ -429,6 +429,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - as X2
      - 0
      - 530.928 x 241.92
+   * - V3
+     - all three
+     - 5331d24, clean checkout, empty build folder
+     - whole sign-off of rpe_engine, rpe_top and rpe_top_eco1 (SIGNOFF PASS at all three), own checks on the shipped top (all pass), hand-off
+     - +146.2 engine, +170.1 release 1.1's top, +128.8 ECO top (sign-off)
+     - 0
+     - +10.3 engine, +7.7 and +7.6 top (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -449,6 +459,7 @@ Records
    signoff_engine
    signoff_top
    eco1
+   release_1_2
    checks_final
    top_eco_closure
    release_1_0
