@@ -616,7 +616,7 @@ The patched read word binds the count. Resynthesis restructured the read multipl
      - none
      - 0
 
-The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check and by a proof of the equivalence tool (``make eq-eco1``). The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
+The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check. The equivalence tool's own proof of the same comparison (``make eq-eco1``) ended without a verdict in four jobs and stands as an open item. The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
 
 Pins and outline of the start are held by the sign-off's frozen check. Because the patch removes gates of the start, placement is held by the bar on moved cells rather than by the frozen placement. The cells removed are named in the run record of the ECO.
 
@@ -650,6 +650,8 @@ This specification and a SystemVerilog reference model come before the RTL. The 
      - ``pt_clk`` asynchronous to ``clk``, and a latency of two ``pt_clk`` cycles on random data.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random tables, rules and traffic against the reference model.
+   * - ``+test=count_skip`` (release 1.2)
+     - Each engine and subsets of engines skipped on four-engine traffic, content and header-only alerts, packets without payload and discarded beats, exact counts at quiet points, ``CTRL`` written in mid-packet against the bounds of the interface specification, ``SNAPSHOT`` beside a ``CTRL`` write, each reset alone, and then every register of release 1.1 read with ``skip`` at 0. It is part of the patched bench in ``eco/eco1/``.
 
 The workload run prints two figures, ``FIGURE scan_bytes_per_cycle X`` and ``FIGURE decision_cycles Y``, which sign-off reads as the goals ``bench_scan_bytes_per_cycle`` and ``bench_decision_cycles``.
 
