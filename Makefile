@@ -48,17 +48,20 @@ handoff:
 
 # continuous integration: the partition through global placement with its equivalence
 # proof, each level's constraints before routing, the floorplan targets, and the bench with its
-# coverage and mutants
-# coverage and mutants, on release 1.1's top and on the patched top of the ECO alike; the
-# three runs share the machine side by side
+# coverage and mutants, on release 1.1's top and on the patched top of the ECO alike. The
+# 900 MHz grade adds its synthesized netlists' early sign-off and its configurations' lock,
+# design and bench checks. The five runs share the machine side by side.
 CI_GROUPS := lock,design,bench,coverage,mutants
-ci: test-cells synth eq early early-eco1 check-floorplan-engine eco1-source
+CI_GROUPS_900 := lock,design,bench
+ci: test-cells synth eq early early-eco1 check-floorplan-engine eco1-source synth-900 early-900
 	signoff run signoff/rpe_engine.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_engine > $(BUILD)/ci_rpe_engine.log 2>&1 & engine=$$!; \
 	signoff run signoff/rpe_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top > $(BUILD)/ci_rpe_top.log 2>&1 & top=$$!; \
 	signoff run signoff/rpe_top_eco1.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top_eco1 > $(BUILD)/ci_rpe_top_eco1.log 2>&1 & eco=$$!; \
-	wait $$engine; engine=$$?; wait $$top; top=$$?; wait $$eco; eco=$$?; \
-	cat $(BUILD)/ci_rpe_engine.log $(BUILD)/ci_rpe_top.log $(BUILD)/ci_rpe_top_eco1.log; \
-	test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0
+	signoff run signoff/rpe_engine_900.toml --only $(CI_GROUPS_900) --out $(BUILD)/signoff/ci_rpe_engine_900 > $(BUILD)/ci_rpe_engine_900.log 2>&1 & engine_900=$$!; \
+	signoff run signoff/rpe_top_900.toml --only $(CI_GROUPS_900) --out $(BUILD)/signoff/ci_rpe_top_900 > $(BUILD)/ci_rpe_top_900.log 2>&1 & top_900=$$!; \
+	wait $$engine; engine=$$?; wait $$top; top=$$?; wait $$eco; eco=$$?; wait $$engine_900; engine_900=$$?; wait $$top_900; top_900=$$?; \
+	cat $(BUILD)/ci_rpe_engine.log $(BUILD)/ci_rpe_top.log $(BUILD)/ci_rpe_top_eco1.log $(BUILD)/ci_rpe_engine_900.log $(BUILD)/ci_rpe_top_900.log; \
+	test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$engine_900 -eq 0 && test $$top_900 -eq 0
 
 # kit views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -85,6 +88,7 @@ TOP_NETLIST := $(BUILD)/rpe_top/synth/rpe_top.v
 include flow/layout.mk
 include scripts/checks.mk
 include flow/eco1.mk
+include flow/layout_900.mk
 
 # the netlist that equivalence proves, the engine's placed one where the layout names it
 ENGINE_PLACED_NETLIST ?= $(ENGINE_NETLIST)

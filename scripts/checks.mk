@@ -21,6 +21,8 @@ ENGINE_SPEF_FF ?= $(BUILD)/rpe_engine/final/rpe_engine_fast.spef
 TOP_SPEF_SS ?= $(SHIPPED_TOP)/final/rpe_top_slow.spef
 TOP_SPEF_FF ?= $(SHIPPED_TOP)/final/rpe_top_fast.spef
 SHIPPED_TOP_RTL ?= $(ECO1_RTL)
+FLAT_SDC_FUNC ?= constraints/rpe_top.func.sdc
+FLAT_SDC_SHIFT ?= constraints/rpe_top.shift.sdc
 CHECK_ENGINE_LEF ?= $(BUILD)/rpe_engine/abstract/rpe_engine.lef
 
 # the tests damage copies of results that exist before the final ones
@@ -89,7 +91,7 @@ check-flat:
 	$(call run_check,flat,$(PYTHON) scripts/flat_timing.py $(flat_arguments) --work $(CHECKS)/flat \
 		--liberty SS="$(SLOW_LIBERTY)" --liberty FF="$(FAST_LIBERTY)" \
 		--top-netlist $(FINAL_TOP_NETLIST) --engine-netlist $(FINAL_ENGINE_NETLIST) \
-		--sdc func=constraints/rpe_top.func.sdc --sdc shift=constraints/rpe_top.shift.sdc \
+		--sdc func=$(FLAT_SDC_FUNC) --sdc shift=$(FLAT_SDC_SHIFT) \
 		--top-spef SS=$(TOP_SPEF_SS) --top-spef FF=$(TOP_SPEF_FF) \
 		--engine-spef SS=$(ENGINE_SPEF_SS) --engine-spef FF=$(ENGINE_SPEF_FF) --clocks "clk lite_clk pt_clk")
 
