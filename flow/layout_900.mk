@@ -61,7 +61,7 @@ endef
 # the partition. At the 800 MHz grade's target density of 0.45, timing-driven placement at
 # 1.111 ns drew flow-context and combiner cells into the loop channel of groups 2 and 3,
 # whose mouth had no spare track, and global routing failed there at 135%. At 0.52 the
-# channels hold only their groups' logic (run P1 of the grade).
+# channels hold only their groups' logic (runs G1 to G3).
 engine_900_environment = LAYOUT_DESIGN=rpe_engine LAYOUT_OUT=$(ENGINE_900_LAYOUT) LAYOUT_NETLIST=$(ENGINE_900_NETLIST) \
 	LAYOUT_SDC=$(ENGINE_900_SDC) LAYOUT_DONT_USE=$(CELLS_DONT_USE) PLACE_DENSITY=0.52
 
@@ -74,7 +74,15 @@ $(eval $(call grade_900_stage,engine,timing_repair,$(ENGINE_900_LAYOUT)/clock_tr
 $(eval $(call grade_900_stage,engine,global_route,$(ENGINE_900_LAYOUT)/timing_repair/rpe_engine.odb,$(ENGINE_900_SDC)))
 $(eval $(call grade_900_stage,engine,detailed_route,$(ENGINE_900_LAYOUT)/global_route/rpe_engine.odb,$(ENGINE_900_SDC)))
 $(eval $(call grade_900_stage,engine,route_repair,$(ENGINE_900_LAYOUT)/detailed_route/rpe_engine.odb,$(ENGINE_900_SDC)))
-$(eval $(call grade_900_stage,engine,final,$(ENGINE_900_LAYOUT)/route_repair/rpe_engine.odb,$(ENGINE_900_SDC)))
+
+# the last misses on the routed partition, mended on extracted wires before the final stage
+$(eval $(call grade_900_stage,engine,eco,$(ENGINE_900_LAYOUT)/route_repair/rpe_engine.odb,$(ENGINE_900_SDC)))
+engine_900_final_inputs := flow/engine/final.tcl $(COMMON_LAYOUT) $(ENGINE_900_LAYOUT)/eco/rpe_engine.odb $(ENGINE_900_SDC)
+engine_900_final_settings := $(TOOL_VERSIONS) $(engine_900_environment) FINAL_FROM=eco
+$(STAMPS)/engine_900_final.sha: $(ENGINE_900_LAYOUT)/eco/rpe_engine.odb $(ENGINE_900_SDC)
+$(ENGINE_900_LAYOUT)/final/rpe_engine.odb: $(STAMPS)/engine_900_final.sha
+	mkdir -p $(@D)
+	$(engine_900_environment) FINAL_FROM=eco $(PNR) flow/engine/final.tcl > $(@D)/final.log 2>&1 || { tail -40 $(@D)/final.log; exit 1; }
 
 ENGINE_900_FINAL := $(ENGINE_900_LAYOUT)/final
 ENGINE_900_ABSTRACT := $(ENGINE_900_LAYOUT)/abstract/rpe_engine.lef

@@ -1,14 +1,16 @@
 set corners {slow typical fast}
 source flow/common/libraries.tcl
 source flow/common/stage.tcl
-load_stage route_repair
+# the last routed stage, route_repair unless the level's make settings name an ECO stage
+set routed [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route_repair"}]
+load_stage $routed
 
 set folder $::env(LAYOUT_OUT)/final
 file mkdir $folder
 
 # a route that kept router markers is still extracted, so that its timing and views
 # can be read, and the markers are named here and fail the sign-off's routing check
-set channel [open $::env(LAYOUT_OUT)/route_repair/violations_after.rpt]
+set channel [open $::env(LAYOUT_OUT)/$routed/violations_after.rpt]
 set markers [llength [regexp -all -inline {violation type} [read $channel]]]
 close $channel
 puts "final: $markers router markers left"
