@@ -8,21 +8,30 @@ STAMPS := $(BUILD)/stamps
 
 # the top reads the partition's views by content, found when make reads this file, so
 # every target that builds both levels makes the partition in a call of its own first
-.PHONY: signoff signoff-engine signoff-top handoff engine-done
+.PHONY: signoff signoff-builds signoff-engine signoff-top handoff engine-done
 engine-done:
 	$(MAKE) handoff-engine engine-abstract
 
 all:
-	$(MAKE) test-cells synth engine-done
-	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks
+	$(MAKE) test-cells synth synth-900 engine-done engine-900-done
+	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks top-900-done check-floorplan-900 checks-900
 
-# whole sign-off runs, the partition first, since the top reads its report and views, then
-# release 1.1's top, the ECO on it, and the project's own checks on the shipped top, each
-# run whatever the one before it gave
+# the builds that the sign-off reads: both grades' partitions side by side, then release
+# 1.1's top with the ECO on it beside the 900 MHz top, at the pinned thread count
+signoff-builds:
+	$(MAKE) -j2 handoff-engine engine-abstract engine-900-done
+	$(MAKE) -j2 handoff-top eco1-views eco1-gds eco1-patched-synth top-900-done
+
+# whole sign-off runs, one at a time, each run whatever the one before it gave: each grade's
+# partition before its top, since the top reads its report and views, then release 1.1's
+# top, the ECO on it, the 900 MHz top, and the project's own checks on both shipped tops
 signoff:
+	$(MAKE) signoff-builds; \
 	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) signoff-eco1; eco=$$?; \
-		$(MAKE) checks; own=$$?; \
-		test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$own -eq 0
+		$(MAKE) signoff-engine-900; engine_900=$$?; $(MAKE) signoff-top-900; top_900=$$?; \
+		$(MAKE) checks; own=$$?; $(MAKE) checks-900; own_900=$$?; \
+		test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$engine_900 -eq 0 && \
+		test $$top_900 -eq 0 && test $$own -eq 0 && test $$own_900 -eq 0
 signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
 signoff-top: handoff-top
@@ -38,13 +47,18 @@ joins:
 		$(BUILD)/rpe_top/final/rpe_top.def $(BUILD)/rpe_engine/views/rpe_engine.lef || exit 1; done
 
 # the manifest lists every file handed off, with its size, hash and the stage that made it.
-# the top handed off is release 1.2's, the ECO on release 1.1's routed top.
+# the 800 MHz top handed off is release 1.2's, the ECO on release 1.1's routed top, and the
+# 900 MHz grade goes into a folder of its own with its own manifest.
 handoff:
 	$(MAKE) engine-done
-	$(MAKE) handoff-eco1
+	$(MAKE) engine-900-done
+	$(MAKE) handoff-eco1 handoff-top-900
 	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff \
 		"$$commit$${status:+-dirty}, release 1.2 (top from the ECO eco1 on release 1.1's routed top)" \
 		$(ENGINE_HANDOFF_SOURCES) $(ECO1_HANDOFF_SOURCES)
+	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(HANDOFF_900) \
+		"$$commit$${status:+-dirty}, release 1.3, the 900 MHz grade" \
+		$(ENGINE_900_HANDOFF_SOURCES) $(TOP_900_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence
 # proof, each level's constraints before routing, the floorplan targets, and the bench with its
