@@ -22,16 +22,17 @@ proc bare_ports {skip} {
 }
 
 # a buffer at the pin of each bare port
-# the cells stay on the port's side of the net, and the other side gets a new net
-proc buffer_bare_ports {skip master} {
+# the cells stay on the port's side of the net, and the other side gets a new net. a
+# later round names its cells and nets by a tag of its own.
+proc buffer_bare_ports {skip master {tag port}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
   set count 0
   foreach bterm [bare_ports $skip] {
     set port [$bterm getNet]
     set name [regsub -all {[][]} [$bterm getName] _]
-    set inner [odb::dbNet_create $block "${name}port"]
-    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$count"]
+    set inner [odb::dbNet_create $block "${name}${tag}"]
+    set buffer [odb::dbInst_create $block $buffer_master "${tag}_buffer_$count"]
     foreach iterm [$port getITerms] {
       $iterm disconnect
       $iterm connect $inner

@@ -3,6 +3,7 @@ source flow/common/stage.tcl
 source flow/top/passthrough.tcl
 source flow/top/overflow.tcl
 source flow/top/clock.tcl
+source flow/top/ports.tcl
 load_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -40,6 +41,10 @@ set crossing [lsort -unique [concat [crossing_clock_pins clk lite_clk] [crossing
 match_crossing $crossing $match_cells -global_routing route_crossing
 
 repair_timing -setup -skip_buffer_removal
+
+# a port whose buffer the setup repair traded for a pair of inverters gets a buffer
+# again, since every port must meet one. at 1.111 ns the repair did so at pt_in[218].
+buffer_bare_ports {clk lite_clk pt_clk} BUFx4_ASAP7_75t_R port_repair
 
 # slew and load on the routes
 # the router leaves some of the crossing's nets below their layer range, and in R10
