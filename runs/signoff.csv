@@ -13,6 +13,20 @@ rpe_engine,setup_slack_ns,0.14617
 rpe_engine,synth_cells,17592
 rpe_engine,timed_endpoints,21216
 rpe_engine,wire_length_um,263031
+rpe_engine_900,bench_decision_cycles,16
+rpe_engine_900,bench_scan_bytes_per_cycle,4
+rpe_engine_900,cell_area_um2,3383.03
+rpe_engine_900,core_area_um2,18742.4
+rpe_engine_900,die_area_um2,21783.2
+rpe_engine_900,excepted_endpoints,0
+rpe_engine_900,exceptions,4
+rpe_engine_900,hold_slack_ns,0.011563
+rpe_engine_900,period_ns,1.111
+rpe_engine_900,power_mw,55.2048
+rpe_engine_900,setup_slack_ns,0.130603
+rpe_engine_900,synth_cells,17555
+rpe_engine_900,timed_endpoints,21216
+rpe_engine_900,wire_length_um,248915
 rpe_top,bench_decision_cycles,16
 rpe_top,bench_scan_bytes_per_cycle,4
 rpe_top,cell_area_um2,5906.75
@@ -28,6 +42,21 @@ rpe_top,setup_slack_ns,0.1701
 rpe_top,synth_cells,26421
 rpe_top,timed_endpoints,38310
 rpe_top,wire_length_um,900026
+rpe_top_900,bench_decision_cycles,16
+rpe_top_900,bench_scan_bytes_per_cycle,4
+rpe_top_900,cell_area_um2,6022.84
+rpe_top_900,core_area_um2,128442
+rpe_top_900,die_area_um2,128442
+rpe_top_900,excepted_endpoints,112
+rpe_top_900,exceptions,8
+rpe_top_900,hold_slack_ns,0.00769
+rpe_top_900,max_delays_ns,1.111
+rpe_top_900,period_ns,1.111
+rpe_top_900,power_mw,258.86
+rpe_top_900,setup_slack_ns,0.056948
+rpe_top_900,synth_cells,26945
+rpe_top_900,timed_endpoints,38326
+rpe_top_900,wire_length_um,910007
 rpe_top_eco1,bench_decision_cycles,16
 rpe_top_eco1,bench_scan_bytes_per_cycle,4
 rpe_top_eco1,cell_area_um2,5922.18
