@@ -439,6 +439,86 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - G1
+     - rpe_engine_900
+     - working tree of 94a17c6, density 0.45
+     - global routing, stopped at 135% in the loop channel of groups 2 and 3
+     - +25.5 (timing repair, estimate)
+     - 0
+     - +10.0 (estimate, FF)
+     - 7% of the die over the routable capacity
+     - not run
+     - 255.312 x 85.32
+   * - G2
+     - rpe_engine_900
+     - G1 at density 0.40
+     - global routing
+     - +74.3 (route estimate)
+     - 0
+     - +12.1 (route estimate, FF)
+     - none short, tightest 121%
+     - not run
+     - 255.312 x 85.32
+   * - G3
+     - rpe_engine_900
+     - G1 at density 0.52
+     - global routing
+     - +84.6 (route estimate)
+     - 0
+     - +11.5 (route estimate, FF)
+     - none short, tightest 119%
+     - not run
+     - 255.312 x 85.32
+   * - G4
+     - rpe_engine_900
+     - 94a17c6, density 0.52
+     - whole sign-off (SIGNOFF FAIL on slew of a scan-enable net only)
+     - +130.6 (sign-off)
+     - 0
+     - +11.0 (sign-off, FF)
+     - as G3
+     - 0
+     - 255.312 x 85.32
+   * - G5
+     - rpe_top_900
+     - 94a17c6 on G4's views
+     - final
+     - +91.7 (extracted)
+     - 0
+     - +11.1 (extracted, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - G6
+     - rpe_engine_900
+     - 9fb1591, ECO stage after route repair
+     - whole sign-off (SIGNOFF PASS, recorded), ``--release`` (SIGNOFF PASS)
+     - +130.6 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - as G3
+     - 0
+     - 255.312 x 85.32
+   * - G7
+     - rpe_top_900
+     - 9fb1591 on G6's views
+     - ECO stage; final stage stopped on a port without a buffer
+     - not recorded (G8 built over it)
+     - not recorded
+     - not recorded
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - G8
+     - rpe_top_900
+     - 04b4a0e on G6's views
+     - whole sign-off (SIGNOFF PASS, recorded), own checks pass, ``--release``
+     - +56.9 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -464,3 +544,4 @@ Records
    top_eco_closure
    release_1_0
    release_1_1
+   grade_900
