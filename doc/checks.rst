@@ -25,8 +25,12 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
      - ``LEVEL_slow.spef`` and ``LEVEL_fast.spef`` in the final folder of the partition and of the ECO's top
    * - ``CHECK_ENGINE_LEF``
      - the partition's abstract, for the top's layout
+   * - ``FLAT_SDC_FUNC``, ``FLAT_SDC_SHIFT``
+     - the 800 MHz top's constraints of each mode, ``constraints/rpe_top.func.sdc`` and ``constraints/rpe_top.shift.sdc``
    * - ``UTILIZATION_MAX``, ``LEVEL_SKEW_MAX``, ``MEETING_MAX``, ``SLVT_MAX``
      - 70%, 30 ps, 10 ps, 25%
+
+``make checks-900`` runs the same checks on the 900 MHz grade's shipped top and partition: it sets these variables to the grade's final netlists, DEF, SPEF, chain lists (the top's from its global placement, since no ECO adds flops in the grade), the grade's partition abstract and the grade's constraints, and writes to ``build/checks_900``.
 
 A chain list has one line per scan flop with the columns ``chain`` (its ``scan_in`` port), ``clock``, ``position`` (0 at the scan input), ``instance`` and, where the layout writes it, ``scan_out``. A chain without that column leaves on the ``scan_out`` of its own index.
 

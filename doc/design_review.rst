@@ -169,3 +169,40 @@ The plan of release 1.2, counting by engine made as a functional ECO (specificat
      - minor
      - The interface specification states the case at the ports: bytes scanned before the write is answered may or may not be counted, and the bytes, packets and alerts of packets taken at ingress after the write response are counted by the new ``skip``. The bench checks exact values at quiet points and the mid-packet case against those bounds.
      - bench test=count_skip
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3, a 900 MHz speed grade (specification, Release 1.3), was reviewed in the same way by one reviewer, against the requirements and the whole plan (Design review of the architecture plan, Review of the release 1.3 plan). The review showed three faults, S1 to S3, and checked one case, S4, that needed no change. The plan was fixed for each fault before the work began. The reviewer also recomputed the plan's other figures (the 139 ps lost on ``clk``, the slack estimates of +7 ps and +76 ps, the port budgets of 571, 521 and 1,042 ps, the rates of 28.8 Gb/s and 56.25 million decisions a second, the macro powers and the drops) and found them right.
+
+The runs that cover each finding are recorded in the run record of the grade's closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - ``lite_clk`` falls from 2.5 to 2.222 ns, so a ``lite_clk`` path has 2.142 ns instead of 2.42 ns, and an AXI4-Lite input has 1.042 ns inside the block instead of 1.32 ns. The plan took 139 ps off every path, so a ``lite_clk`` path at +200 ps at 800 MHz, never reported because it was not the worst, would land at -78 ps. The read-multiplexer path of release 1.2's ECO (+128.8 ps at 800 MHz, on ``clk``) would land at -10 ps.
+     - serious
+     - The plan takes 278 ps off ``lite_clk`` paths and the AXI4-Lite ports and 139 ps off ``clk`` paths and the crossings between the two clocks. It quotes the ``lite_clk`` domain's own slack (+487 ps in the flat timing at 800 MHz, about +209 ps at 900 MHz) and the ECO path's -10 ps, which the grade removes by synthesizing the patched top afresh.
+     - slack check of ``rpe_top_900`` in both modes at SS and FF, flat timing of the grade with the ``lite_clk`` figure reported apart
+   * - S2
+     - The plan had release 1.1's flow scripts and constraints read the period from a variable, and relied on the release run's byte-for-byte rebuild to show the edit harmless. GDS, netlists and SPEF are not committed, so after the edit nothing from before it is left to compare with, and release 1.1's scripts, which make uses to rebuild the start of release 1.2's ECO, would have changed.
+     - serious
+     - Release 1.1's constraints and flow scripts stay unchanged. The period is set only in the constraints, so the grade has constraint files of its own by mode, and make passes them and the grade's build folders to the same scripts. If a script that both grades use must change all the same, hashes of release 1.1's and the ECO's netlists, DEF and SPEF are recorded from a build before the change and compared after it.
+     - the history of release 1.1's four constraint files and flow scripts, which are unchanged from release 1.2 (5331d24) to the grade's first build (94a17c6). The grade's runs then needed three changes to scripts that both grades use (the partition's final stage, the top's global routing stage and its port procedures, runs G6 and G8). Before them the hashes of the final netlists, DEF and SPEF of release 1.1's partition and top and of the ECO's top were taken from release run V3's build. Release 1.1's partition and top were built again from the changed scripts, and every one of those files came out byte for byte the same (run record of the grade's closure).
+   * - S3
+     - In the grade ``lite_clk`` is ``clk`` divided by two, 450 MHz, not 400 MHz. A chip that keeps its AXI4-Lite fabric at 400 MHz beside a 900 MHz core has a ratio of 2.25, so ``lite_clk`` cannot come from the same divider with aligned edges, and every crossing between ``clk`` and ``lite_clk``, timed as synchronous and without a synchronizer, becomes an unsynchronized asynchronous path.
+     - minor
+     - The plan and the grade's integration notes state that ``lite_clk`` must be ``clk`` divided by two in the same divider (450 MHz), and that a chip that needs 400 MHz uses the 800 MHz grade.
+     - integration notes (The 900 MHz grade), the grade's functional constraints of the top, whose generated clock divides ``clk`` by two
+   * - S4
+     - If the locked bench ignored ``+period_ns``, the grade's runs would pass at 1.25 ns and give an activity 11% low per ns for the power and drop analysis. If it made ``lite_clk`` from a rounded half period of its own, ``lite_clk`` would drift against ``clk``.
+     - none, checked
+     - No change. The bench reads ``+period_ns``, toggles ``lite_clk`` from the process that makes ``clk``, so their rising edges stay aligned, and prints the period it applies. The plan now says so.
+     - design check of ``rpe_top_900`` and ``rpe_engine_900``, which confirms each clock's period within 1%, and the period printed in the grade's bench logs

@@ -298,3 +298,137 @@ The script only removes cells. It applies the three rules of the specification (
      - ``MAJx2``, ``MAJIxp5``, ``FAx1``
 
 The function of every combinational output is read from its Liberty ``function`` and evaluated as a truth table over the inputs it uses. An output is a majority gate when it has an odd number of inputs, three or more, and is high exactly when more than half of them are high, or when its complement is. That finds the carry output ``CON`` of ``FAx1``, which is an inverted three-input majority under a name that no rule names. An output is an AOI cell when its complement is an OR of AND terms over disjoint inputs, and an OAI cell when the dual holds. Three or more such groups, one of them with two or more inputs, remove the cell. Outputs that are functions of a flop's or latch's stored state are not judged by function. Non-inverting AO and OA cells, taps, fillers and decaps stay.
+
+The 900 MHz grade
+-----------------
+
+Release 1.3 offers the block in a second speed grade, with ``clk`` at 900 MHz. Its ports, pins, outline, abstract, supply pins and scan chain structure are those of the 800 MHz grade, and the sections above apply to it, except for the clocks, the partition's timing, the chain lengths and the hand-off folder given here. The figures measured in the sections above are the 800 MHz grade's. Each block of this grade scans 28.8 Gb/s, and four give 115.2 Gb/s (specification, Release 1.3). The outside budgets of the ports are the same in picoseconds as in Ports above, so the part inside the block is 139 ps shorter on ``clk`` and 278 ps shorter on ``lite_clk``. The path inside from each reset pin is bounded at 1,111 ps.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+   * - ``clk``
+     - 900 MHz
+     - 1,111 ps
+     - the chip's core clock
+   * - ``lite_clk``
+     - 450 MHz
+     - 2,222 ps
+     - ``clk`` divided by two in the same divider, rising edges aligned
+   * - ``pt_clk``
+     - 1.0 GHz
+     - 1,000 ps
+     - any, asynchronous to the other two
+   * - all three, ``shift`` mode
+     - 100 MHz
+     - 10,000 ps
+     - the test controller
+
+``lite_clk`` must be ``clk`` divided by two in the same divider, with rising edges aligned at the block's pins within 20 ps, as in Clocks above. In this grade it therefore runs at 450 MHz, not at 400 MHz. Every path between ``clk`` and ``lite_clk`` is timed as synchronous and has no synchronizer. A chip whose AXI4-Lite fabric must stay at 400 MHz cannot derive such a ``lite_clk`` from a 900 MHz core, since the ratio would be 2.25, and must use the 800 MHz grade.
+
+Partition of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's partition is synthesized and laid out afresh, so its timing models and insertion delays are its own and differ from those of the 800 MHz partition. Of the 1,111 ps period, 600 ps are left outside it (specification, Release 1.3). Beside each model, ``rpe_engine_CORNER_clock.txt`` states the registers' insertion delay at a 40 ps edge on the clock pin (run G6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Range
+   * - SS
+     - 227.6 ps
+     - 215.2 to 238.5 ps
+   * - TT
+     - 164.1 ps
+     - 156.1 to 172.6 ps
+   * - FF
+     - 126.6 ps
+     - 119.7 to 133.8 ps
+
+The grade's top aims each partition's clock pin the SS mean ahead of its own registers, and another block that uses this partition should do the same with these figures.
+
+Scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins and clocks as release 1.2 (Scan). Because both levels are placed afresh, the chains are stitched again by location, and the grade's chain lists, not release 1.2's, give the flop order. The top's chains are stitched by its placement, since no ECO adds flops to them in this grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan input and output
+     - Clock
+     - Registers
+     - Flops
+   * - ``scan_in[4e]``, ``scan_in[4e+2]`` and their ``scan_out``, e from 0 to 3
+     - ``clk``
+     - chains 0 and 2 of engine e
+     - 1,187 (run G6)
+   * - ``scan_in[4e+1]``, ``scan_in[4e+3]`` and their ``scan_out``, e from 0 to 3
+     - ``clk``
+     - chains 1 and 3 of engine e
+     - 1,188 (run G6)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk``
+     - the top's core registers
+     - 3,618 (run G8)
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk``
+     - the top's core registers
+     - 3,618 (run G8)
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``lite_clk``
+     - the AXI4-Lite front end
+     - 96 (run G8)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pt_clk``
+     - the pass-through
+     - 544 (run G8)
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pt_clk``
+     - the pass-through
+     - 544 (run G8)
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` puts the grade's views in a folder of their own, ``build/handoff_900/rpe_top`` and ``build/handoff_900/rpe_engine``, beside those of the 800 MHz grade. ``build/handoff_900/MANIFEST.txt`` lists them as the 800 MHz manifest does, and its first line names the commit and release 1.3. The constraints are written afresh from the grade's final layouts and timed again as shipped, as Hand-off constraints describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``rpe_top``
+     - ``rpe_engine``
+   * - GDS and DEF
+     - ``rpe_top.gds``, ``rpe_top.def``
+     - ``rpe_engine.gds``, ``rpe_engine.def``
+   * - LEF abstract
+     - ``rpe_top.lef``
+     - ``rpe_engine.lef``
+   * - Liberty
+     - ``rpe_top_slow.lib``, ``rpe_top_fast.lib``
+     - ``rpe_engine_slow.lib``, ``rpe_engine_typical.lib``, ``rpe_engine_fast.lib``, each with its ``rpe_engine_CORNER_clock.txt``
+   * - netlists
+     - ``rpe_top.v`` (final), ``rpe_top_synth.v``
+     - ``rpe_engine.v`` (final), ``rpe_engine_supplies.v``, ``rpe_engine_synth.v``
+   * - SPEF
+     - ``rpe_top_slow.spef``, ``rpe_top_fast.spef``
+     - ``rpe_engine_slow.spef``, ``rpe_engine_typical.spef``, ``rpe_engine_fast.spef``
+   * - SDC
+     - ``rpe_top.MODE.CORNER.sdc``, for ``func`` and ``shift`` at ``slow`` and ``fast``
+     - ``rpe_engine.MODE.CORNER.sdc``, for ``func`` and ``shift`` at ``slow``, ``typical`` and ``fast``
+   * - scan chain list
+     - ``scan_chains.tsv``
+     - ``scan_chains.tsv``
+   * - cell-list script
+     - 
+     - ``cell_list.tcl``, the same script as in the 800 MHz hand-off

@@ -620,6 +620,188 @@ The ECO's final netlist is compared with the patched RTL by the sign-off's rtl c
 
 Pins and outline of the start are held by the sign-off's frozen check. Because the patch removes gates of the start, placement is held by the bar on moved cells rather than by the frozen placement. The cells removed are named in the run record of the ECO.
 
+Release 1.3: the 900 MHz grade
+------------------------------
+
+Release 1.3 adds a 900 MHz speed grade beside the 800 MHz grade of releases 1.1 and 1.2. It has release 1.2's function, pins, outline, macros, floorplan, power grid, cell list, modes and scan chains, and is built afresh from synthesis to GDS with ``clk`` at 1.111 ns. The 800 MHz grade stays as it is.
+
+At 900 MHz a block scans 28.8 Gb/s and gives 56.25 million header decisions a second, and four blocks scan 115.2 Gb/s. The rate goals are counted in cycles and do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off configuration
+     - Build folder
+   * - ``rpe_engine_900``
+     - ``rpe_engine``
+     - ``signoff/rpe_engine_900.toml``
+     - ``build/rpe_engine_900/``
+   * - ``rpe_top_900``
+     - ``rpe_top``
+     - ``signoff/rpe_top_900.toml``
+     - ``build/rpe_top_900/``
+
+The grade has no RTL of its own. The partition is synthesized from ``rtl/`` and the top from release 1.2's patched copy (``rtl/`` with ``eco/eco1/rtl.patch``), so the read multiplexer that release 1.2's ECO copied into the routed top is synthesized here as ordinary logic. The top's configuration runs release 1.2's bench and model, and the partition's runs release 1.1's bench around it, as the 800 MHz partition's does, both with ``+period_ns=1.111``. The grade runs release 1.1's flow scripts, floorplan, power grid and cell-list script, and make passes them the grade's constraints by mode and its build folders. The sign-off configurations and the design descriptions (``designs/rpe_engine_900.json`` and ``designs/rpe_top_900.json``) are the grade's too.
+
+The grade differs from release 1.1's layout in three points, each found in a run of the grade (run record of the grade's closure). The partition is placed at a density of 0.52 against 0.45. At 0.45, timing-driven placement at 1.111 ns drew flow-context and combiner cells into the loop channel of groups 2 and 3, and global routing failed where that channel opens onto the band. At 0.52 each loop channel holds only the logic of its two groups. The partition gets an ECO stage of its own after route repair, which repairs hold at FF with the 6 ps margin and repairs slew on the nets that ``scan_mode`` and ``scan_en`` hold constant, which the other repairs pass by. The top's global routing stage puts a buffer back at a port whose buffer the setup repair has replaced by a pair of inverters. The ECO stage is a script of the grade alone, but the last two points needed changes to scripts that release 1.1 shares (the partition's final stage, the top's global routing stage and its port procedures). Release 1.1's partition and top were built again from the changed scripts. Their final databases, DEF, netlists and SPEF, and the ECO's that follow from them, are byte for byte those of release run V3.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Relation
+     - Setup uncertainty
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - core clock, 900 MHz
+     - 40 ps
+   * - ``lite_clk``
+     - ``lite_clk``
+     - 2.222 ns
+     - ``clk`` divided by 2 in the same divider with rising edges aligned, 450 MHz
+     - 80 ps
+   * - ``pt_clk``
+     - ``pt_clk``
+     - 1.0 ns
+     - asynchronous to both, unchanged
+     - 30 ps
+
+Hold uncertainty stays at 8 ps, and the 20 ps of pin skew between ``clk`` and ``lite_clk`` is still added to every path between them. Because ``lite_clk`` is divided from ``clk``, the AXI4-Lite interface runs at 450 MHz in this grade, which the integration notes state as a condition on the chip (integration notes, The 900 MHz grade). In the ``shift`` mode all three clocks run at 10 ns, as in the 800 MHz grade.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Period
+     - Outside
+     - Uncertainty
+     - Inside
+   * - ingress ``s_axis_``
+     - ``clk``
+     - 1,111 ps
+     - 500 ps
+     - 40 ps
+     - 571 ps
+   * - alerts ``m_axis_``
+     - ``clk``
+     - 1,111 ps
+     - 550 ps
+     - 40 ps
+     - 521 ps
+   * - AXI4-Lite ``s_axil_``
+     - ``lite_clk``
+     - 2,222 ps
+     - 1,100 ps
+     - 80 ps
+     - 1,042 ps
+   * - pass-through ``pt_in``, ``pt_out``
+     - ``pt_clk``
+     - 1,000 ps
+     - 450 ps
+     - 30 ps
+     - 520 ps
+   * - engine partition, every port
+     - ``clk``
+     - 1,111 ps
+     - 600 ps
+     - 40 ps
+     - 471 ps
+
+The top's ports keep the outside parts of the 800 MHz grade, because the wires and registers outside the block do not get faster with its clock, and the inside parts lose the whole change of period. The shift mode's budgets do not change. The path from each reset pin to its synchronizer is bounded at 1.111 ns in both modes. Against the 800 MHz grade, a path on ``clk`` or between ``clk`` and ``lite_clk`` loses 139 ps, and a path on ``lite_clk`` or through an AXI4-Lite port loses 278 ps, because the period of ``lite_clk`` falls from 2.5 to 2.222 ns (Design review, S1).
+
+The split across the partition boundary is derived again. At 800 MHz the top took 0.70 ns and the partition 0.55 ns. The partition's worst input path in release run V3, ``cfg_valid`` into the configuration decode (``u_config.table_id``) through two hold buffers, took 0.321 ns from the pin to the register. With 40 ps of uncertainty and 16 ps of setup that is about 0.38 ns. Its register was also clocked 27 ps ahead of the mean arrival from which the budget counts, so the path needed 0.40 ns and had +146.2 ps. Keeping 0.70 ns outside would leave 0.411 ns inside at 1.111 ns and this path about +7 ps, as the plan estimated. The grade puts 0.60 ns outside and leaves 0.511 ns inside, which gives the path about +107 ps at the same skew. The top's side of a boundary path is not held to the 0.60 ns alone, because the top's sign-off times every path into and out of a partition in full through the partition's timing views. The project's flat timing check across the levels tests the split on the final netlists.
+
+Power
+~~~~~
+
+The macro powers of the analysis are those of the 800 MHz grade scaled by 900/800, because each SRAM reads or writes once a cycle. A transition bank is analysed at 1.6875 mW, and so is the accept table, which shares its master. Another partition macro takes 0.9 mW and a header table 1.35 mW. The macros of one partition then take 17.9 mW and the block's 52 macros 77.0 mW. Cell power comes from the activity of the workload run at 1.111 ns. The IR-drop shares of the two levels do not change.
+
+Clock insertion and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock tree stage aims each partition's clock branch at the mean insertion delay of the partition's registers, which the partition's views state at a 40 ps edge. The grade's partition states 227.6 ps at SS (215.2 to 238.5 ps, run G6), against 224.8 ps for release 1.1's partition as it was handed off with release 1.2. The ECO stage of the top's layout flow, which follows detailed routing, trims the branches and the root of ``lite_clk`` on the extracted wires and repairs hold in both modes with a 6 ps margin. The partitions' registers must then be reached within 30 ps of the top's registers, and ``clk`` and ``lite_clk`` within 10 ps of each other where they meet, at SS and FF.
+
+Results
+~~~~~~~
+
+The figures come from the sign-off of both configurations and from the project's own checks on the grade. Setup slack is the worst at SS and hold slack the worst at FF, over both modes. The top's setup slack by clock is read from the sign-off's own path table, by the clock that captures each endpoint. The partition has only ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - ``rpe_engine_900``
+     - ``rpe_top_900``
+   * - run
+     - 
+     - G6
+     - G8
+   * - setup slack, ``clk`` (ps)
+     - at least 0
+     - +130.6
+     - +56.9
+   * - setup slack, ``lite_clk`` (ps)
+     - at least 0
+     - 
+     - +294.2
+   * - setup slack, ``pt_clk`` (ps)
+     - at least 0
+     - 
+     - +153.9
+   * - flat setup slack at SS, ``clk`` / ``lite_clk`` / ``pt_clk`` (ps)
+     - at least 0
+     - 
+     - +57.8 / +288.0 / +165.5
+   * - hold slack at FF (ps)
+     - at least 0
+     - +11.6
+     - +7.7
+   * - cells synthesized
+     - planned 18,000 for the partition, 27,000 for the top
+     - 17,555
+     - 26,945
+   * - cells placed
+     - 
+     - 20,681
+     - 41,311
+   * - SLVT share
+     - at most 25%
+     - 0.9% synthesized, 0.44% final
+     - 0.5% synthesized, 3.77% final
+   * - static drop, VDD / VSS
+     - at most 1.0% in the partition, 2.0% at the top
+     - 0.50% / 0.51%
+     - 1.22% / 1.61%
+   * - power on the workload (mW), the partition and the whole block
+     - 
+     - 55.2
+     - 258.9, the block
+   * - partitions' registers against the top's, SS / FF (ps)
+     - within 30
+     - 
+     - 5.7 to 7.5 / 0.6 to 10.9 early
+   * - ``lite_clk`` against ``clk`` where they meet, SS / FF (ps)
+     - within 10
+     - 
+     - 0.2 late / 5.1 early
+   * - DRC
+     - none
+     - 0
+     - 0
+
 Verification
 ------------
 
