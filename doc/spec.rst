@@ -870,4 +870,4 @@ All cycles of the window count, whether or not each engine holds input. The proj
    * - cell checks
      - no removed cell in any final netlist, and the SLVT share at each level
 
-Each of these checks must be seen to fail once on a bad input before it is relied on. CI runs the lock, design and bench checks of sign-off (with mutants once the bench passes), the flow through global placement of the engine with an equivalence check of its last netlist against the RTL, the early sign-off checks on both levels and the floorplan check.
+Each of these checks must be seen to fail once on a bad input before it is relied on. CI runs the lock, design and bench checks of sign-off (with mutants once the bench passes), the flow through global placement of the engine with an equivalence check of its last netlist against the RTL, the early sign-off checks on both levels and the floorplan check. For the 900 MHz grade it runs the early sign-off on both levels' synthesized netlists and the lock, design and bench checks of both of the grade's configurations.

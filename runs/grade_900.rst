@@ -41,7 +41,7 @@ Runs G1 to G8 built the 900 MHz grade of release 1.3 from synthesis at 1.111 ns,
    * - G8
      - ``rpe_top_900``
      - a buffer put back at such a port in the global routing stage
-     - whole sign-off: SIGNOFF PASS, 29 passed, recorded; own checks pass
+     - whole sign-off: SIGNOFF PASS, 29 passed, recorded; ``--release``: SIGNOFF PASS, 30 passed; own checks pass
 
 The partition
 -------------
@@ -162,9 +162,10 @@ The worst flat ``clk`` path ends at the ``PACKETS`` counter (``u_config.packets[
 
 The levels check puts the partitions' registers 5.7 to 7.5 ps before the top's at SS and 0.6 to 10.9 ps before them at FF (bar 30 ps), and ``lite_clk`` 0.2 ps after ``clk`` at SS and 5.1 ps before it at FF where they meet (bar 10 ps).
 
-G8's whole sign-off passed with the figures recorded::
+G8's whole sign-off passed with the figures recorded, and ``signoff run --release`` on the same build and checkout (commit 0dd00f1) passed too, held to the recorded figures::
 
     SIGNOFF PASS rpe_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rpe_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The worst paths by capturing clock, from the sign-off's own path table, beside release run V3's ECO top at 800 MHz:
 
