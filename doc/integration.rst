@@ -333,6 +333,32 @@ Clocks of the grade
 
 ``lite_clk`` must be ``clk`` divided by two in the same divider, with rising edges aligned at the block's pins within 20 ps, as in Clocks above. In this grade it therefore runs at 450 MHz, not at 400 MHz. Every path between ``clk`` and ``lite_clk`` is timed as synchronous and has no synchronizer. A chip whose AXI4-Lite fabric must stay at 400 MHz cannot derive such a ``lite_clk`` from a 900 MHz core, since the ratio would be 2.25, and must use the 800 MHz grade.
 
+The clocks reach the registers of the grade's final top, partitions included, with the insertion delays below, from the project's flat timing of runs G6 and G8. The timing views of the top state them too. ``clk`` and ``lite_clk`` reach the registers where the domains meet 0.2 ps apart at SS and 5.1 ps apart at FF, and the partitions' registers see ``clk`` 5.7 to 7.5 ps before the top's at SS and 0.6 to 10.9 ps before at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Mean at SS
+     - Mean at FF
+   * - ``clk``
+     - the top's 7,238
+     - 443.8 ps
+     - 264.2 ps
+   * - ``clk``
+     - each partition's 4,750
+     - 436.3 to 438.1 ps
+     - 253.4 to 263.6 ps
+   * - ``lite_clk``
+     - 98
+     - 443.0 ps
+     - 259.0 ps
+   * - ``pt_clk``
+     - 1,088
+     - 228.3 ps
+     - 142.8 ps
+
 Partition of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
 
