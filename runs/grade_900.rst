@@ -1,7 +1,7 @@
 Closure of the 900 MHz grade
 ============================
 
-Runs G1 to G8 built the 900 MHz grade of release 1.3 from synthesis at 1.111 ns, the partition from ``rtl/`` and the top from release 1.2's patched RTL, with release 1.1's flow scripts on the grade's own constraints and build folders. Each layout was judged at global route and on its final stage's extracted timing before a whole sign-off was started. The partition's netlist has 17,555 cells (0.9% SLVT, synthesis estimate +0.3 ps) and the top's 26,945 (0.5% SLVT, +0.4 ps), against 17,592 and 26,421 at 800 MHz. The top's netlist includes the read multiplexer of release 1.2, synthesized as ordinary logic instead of the cones that the ECO copied into release 1.1's routed top.
+Runs G1 to G8 built the 900 MHz grade of release 1.3 from synthesis at 1.111 ns, the partition from ``rtl/`` and the top from release 1.2's patched RTL, with release 1.1's flow scripts on the grade's own constraints and build folders. Each layout was judged at global route and on its final stage's extracted timing before a whole sign-off was started. The partition's netlist has 17,555 cells (0.9% SLVT, synthesis estimate +0.3 ps) and the top's 26,945 (0.5% SLVT, +0.4 ps), against 17,592 and 26,932 for the same RTL at 800 MHz. The top's netlist includes the read multiplexer of release 1.2, synthesized as ordinary logic instead of the cones that the ECO copied into release 1.1's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +57,9 @@ G4 took the partition to GDS. Its whole sign-off failed only on slew::
     FAIL  electrical   11 of 13 items passed, 234 s
             fail slew/func/SS: 11 pins over; worst rebuffer2422/A 0.3486 ns (at most 0.32), rebuffer2423/A 0.3486 ns (at most 0.32)
 
-The net is in the ``scan_en`` buffer tree, where a timing repair had left an INVx1 (``rebuffer2418``) driving ten inverters. ``scan_en`` is held constant by case analysis in both modes, so the layout tool's repairs and reports passed the net by (they gave 36 ps of slew at the same pin), while the sign-off judges every net. The top's ECO stage lifts the case analysis for its slew repair for the same reason (release 1.1, run R18). The partition had no ECO stage, so the grade adds one (``flow/engine/eco.tcl``) after route repair: on the extracted wires it repairs hold at FF with the 6 ps margin, lifts the case analysis on ``scan_mode`` and ``scan_en`` for a slew and capacitance repair with 10% in hand, routes the nets of every new, moved or resized cell again and fills. On G4's database it inserted 98 hold buffers and one repair buffer, resized two cells, routed 215 nets again and left no router marker. The 23 slew misses at SS (up to 356 ps in the layout tool's own extraction) were gone, and hold at FF rose from +11.3 to +12.0 ps.
+The net is in the ``scan_en`` buffer tree, where a timing repair had left an INVx1 (``rebuffer2418``) driving ten inverters. ``scan_en`` is held constant by case analysis in both modes, so the layout tool's repairs and reports passed the net by (they gave 36 ps of slew at the same pin), while the sign-off judges every net. The top's ECO stage lifts the case analysis for its slew repair for the same reason (release 1.1, run R18). The partition had no ECO stage, so the grade adds one (``flow/engine/eco.tcl``) after route repair: on the extracted wires it repairs hold at FF with the 6 ps margin, lifts the case analysis on ``scan_mode`` and ``scan_en`` for a slew and capacitance repair with 10% in hand, routes the nets of every new, moved or resized cell again and fills. On G4's database it inserted 98 hold buffers and one repair buffer, resized two cells, routed 215 nets again and left no router marker. The 23 slew misses at SS (up to 356 ps in the layout tool's own extraction) were gone, and hold at FF rose from +11.3 to +12.0 ps in the layout tool's timing (from +11.0 to +11.6 ps in the sign-off's, G4 to G6).
 
-The final stage read its start from ``route_repair``, so it now takes the stage it starts from as a setting (``FINAL_FROM``), which only the grade sets. Because the script is shared with release 1.1, the partition of release 1.1 was built again from it in the same build folder. The final stage ran again, and its database, DEF, netlists and SPEF, and the views and GDS made from them, are byte for byte those of release run V3::
+The final stage read its start from ``route_repair``, so it now takes the stage it starts from as a setting (``FINAL_FROM``), which only the grade sets. Because the script is shared with release 1.1, the partition of release 1.1 was built again from it in the same build folder. The final stage ran again, and its database, DEF, netlists and SPEF, and the views and GDS made from them, are byte for byte those of release run V3. The hashes below were taken from V3's build before the change (the first 16 hex digits shown), and every file matched them after it::
 
     f8390d6c91f9fe8c...  rpe_engine/final/rpe_engine.v
     e55fb4ea92cbb3d1...  rpe_engine/final/rpe_engine.def
