@@ -731,7 +731,7 @@ The macro powers of the analysis are those of the 800 MHz grade scaled by 900/80
 Clock insertion and hold repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's clock tree stage aims each partition's clock branch at the mean insertion delay of the partition's registers, which the partition's views state at a 40 ps edge. The grade's partition states 227.6 ps at SS (215.2 to 238.5 ps, run G6), against 224.8 ps for release 1.1's partition as it was handed off with release 1.2. The ECO stage of the top's layout flow, which follows detailed routing, trims the branches and the root of ``lite_clk`` on the extracted wires and repairs hold in both modes with a 6 ps margin. The partitions' registers must then be reached within 30 ps of the top's registers, and ``clk`` and ``lite_clk`` within 10 ps of each other where they meet, at SS and FF.
+The top's clock tree stage aims each partition's clock branch at the mean insertion delay of the partition's registers, which the partition's views state at a 40 ps edge. The grade's partition states 227.6 ps at SS (215.2 to 238.5 ps, run G6), against 224.8 ps for release 1.1's partition as it was handed off with release 1.2. The ECO stage of the top's layout flow, which follows detailed routing, trims the branches and the root of ``lite_clk`` on the extracted wires and repairs hold in both modes with a 6 ps margin. The grade's partition repairs hold with the same margin in its own ECO stage, so that the paths into it keep the margin that flat timing across the levels needs. The partitions' registers must then be reached within 30 ps of the top's registers, and ``clk`` and ``lite_clk`` within 10 ps of each other where they meet, at SS and FF.
 
 Results
 ~~~~~~~
