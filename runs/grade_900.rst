@@ -42,6 +42,10 @@ Runs G1 to G8 built the 900 MHz grade of release 1.3 from synthesis at 1.111 ns,
      - ``rpe_top_900``
      - a buffer put back at such a port in the global routing stage
      - whole sign-off: SIGNOFF PASS, 29 passed, recorded; ``--release``: SIGNOFF PASS, 30 passed; own checks pass
+   * - G9
+     - ``rpe_engine``, ``rpe_top_eco1``
+     - the 800 MHz shipped configurations on the build of the changed shared scripts
+     - whole sign-offs: SIGNOFF PASS, 28 and 32 passed
 
 The partition
 -------------
@@ -195,3 +199,10 @@ The worst paths by capturing clock, from the sign-off's own path table, beside r
      - +7.7 (``pt_in[192]``)
 
 The ``lite_clk`` domain lost 208 ps against release 1.2, close to the 209 ps that the plan's review expected from the 278 ps shorter period (Design review, S1), and its worst path is the AXI4-Lite read data. The worst ``clk`` path is now an ingress handshake into the alert merge. The workload draws 258.9 mW at 1.111 ns (232.4 mW at 1.25 ns), 236.4 mW of it in the macros at the scaled figures, and the static drop is 1.22% on VDD and 1.61% on VSS against the top's 2.0%, near the plan's estimate of 1.6%. Clock slew at the registers is 33.6 ps at TT, and DRC and the traced LVS are clean. Of the 41,311 cells of the final top, 3.77% are SLVT.
+
+Release 1.1's partition and top built from the changed shared scripts were byte for byte V3's, and the ECO did not build again. On that build, with the configurations of commit 9e1963f, the two shipped configurations of the 800 MHz grade were signed off again one after the other (G9)::
+
+    SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rpe_top_eco1: 32 passed; not applicable: antenna, rebuilt
+
+The ECO's two planted faults were caught again. Release 1.1's top, which is the ECO's start and is not shipped, was not signed off again, and no ``make signoff`` over all five configurations from one clean checkout was run for release 1.3.

@@ -519,6 +519,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - G9
+     - rpe_engine, rpe_top_eco1
+     - 9e1963f, on the build of G8 with release 1.1's levels built again from the changed shared scripts
+     - whole sign-offs (SIGNOFF PASS at both)
+     - +146.2 engine, +128.8 ECO top (sign-off)
+     - 0
+     - +10.3 engine, +7.6 ECO top (sign-off, FF)
+     - as V3
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
