@@ -148,14 +148,31 @@ runs/pictures/rpe_top_eco1_routed.png: $(ECO1_LAYOUT)/final/rpe_top.png
 	convert $< -resize 900x $@
 check-floorplan: check-floorplan-eco1
 
-# the ECO's final netlist proved equal to the patched RTL, the partition a black box
+# the ECO's final netlist proved equal to the patched RTL in two steps, the partition a
+# black box: release 1.1's synthesized netlist with the same patch against the patched RTL,
+# then the final netlist against that patched netlist. both netlists keep the registers and
+# gates of release 1.1's synthesis, whose stages guide the search. a direct job from the
+# patched RTL to the final netlist found no relation between the registers (run record of
+# the ECO), and a step that ends without a proof fails the target.
 .PHONY: eq-eco1
 eq-eco1: $(BUILD)/eq/rpe_top_eco1/result.txt
-eco1_eq_inputs := tools/equiv.tcl tools/rpe_top_eco1.eq.yaml $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_RTL) $(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY)
+eco1_eq_synth_inputs := tools/equiv.tcl tools/rpe_top_eco1.eq.yaml $(ECO1_PATCHED_SYNTH) $(ECO1_RTL) \
+	$(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY)
+eco1_eq_synth_settings := $(TOOL_VERSIONS)
+$(STAMPS)/eco1_eq_synth.sha: $(ECO1_PATCHED_SYNTH) $(ECO1_SOURCE_DONE) $(TOP_NETLIST)
+$(BUILD)/eq/rpe_top_eco1_synth/result.txt: $(STAMPS)/eco1_eq_synth.sha
+	EQUIV_TOP=rpe_top EQUIV_JOB=rpe_top_eco1 EQUIV_WORK=$(@D) EQUIV_NETLIST=$(ECO1_PATCHED_SYNTH) \
+		EQUIV_STAGES=$(dir $(TOP_NETLIST))stages EQUIV_RTL="$(ECO1_RTL)" \
+		EQUIV_LIBERTY="$(SLOW_LIBERTY)" EQUIV_MACRO_LIBERTY="$(TOP_MACRO_LIBERTY)" EQUIV_BLACKBOX=rpe_engine \
+		$(EQUIV)
+eco1_eq_inputs := tools/equiv.tcl tools/rpe_top_eco1.eq.yaml $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_PATCHED_SYNTH) \
+	$(ECO1_SOURCE)/rtl/engine/rpe_engine.sv $(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY) $(BUILD)/eq/rpe_top_eco1_synth/result.txt
 eco1_eq_settings := $(TOOL_VERSIONS)
-$(STAMPS)/eco1_eq.sha: $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_SOURCE_DONE)
+$(STAMPS)/eco1_eq.sha: $(ECO1_LAYOUT)/final/rpe_top.v $(ECO1_PATCHED_SYNTH) $(ECO1_SOURCE_DONE) \
+	$(BUILD)/eq/rpe_top_eco1_synth/result.txt
 $(BUILD)/eq/rpe_top_eco1/result.txt: $(STAMPS)/eco1_eq.sha
 	EQUIV_TOP=rpe_top EQUIV_JOB=rpe_top_eco1 EQUIV_WORK=$(@D) EQUIV_NETLIST=$(ECO1_LAYOUT)/final/rpe_top.v \
-		EQUIV_STAGES=$(dir $(ECO1_NETLIST))stages EQUIV_RTL="$(ECO1_RTL)" \
+		EQUIV_STAGES=$(dir $(TOP_NETLIST))stages \
+		EQUIV_RTL="$(ECO1_PATCHED_SYNTH) $(ECO1_SOURCE)/rtl/engine/rpe_engine.sv" \
 		EQUIV_LIBERTY="$(SLOW_LIBERTY)" EQUIV_MACRO_LIBERTY="$(TOP_MACRO_LIBERTY)" EQUIV_BLACKBOX=rpe_engine \
 		$(EQUIV)
