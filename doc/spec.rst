@@ -616,7 +616,7 @@ The patched read word binds the count. Resynthesis restructured the read multipl
      - none
      - 0
 
-The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check. The equivalence tool's own proof of the same comparison (``make eq-eco1``) runs in two steps: release 1.1's synthesized netlist carrying the same patch against the patched RTL, then the final netlist against that netlist, both guided by the stages of release 1.1's synthesis, from which the final netlist's gates come. Each step is a proof that every power-up of the candidate acts as one of the golden's, in mission mode (``scan_en`` and ``scan_mode`` at 0), so together they prove the final netlist against the patched RTL. Both gave EQUIVALENT in release 1.3's run V4. A direct job, guided by the patched RTL's own synthesis, had ended without a verdict in four jobs of release 1.2 and two more of release 1.3 (run record of release 1.3). The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
+The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check. The equivalence tool's own proof of the same comparison (``make eq-eco1``) runs in two steps: release 1.1's synthesized netlist carrying the same patch against the patched RTL, then the final netlist against that netlist, both guided by the stages of release 1.1's synthesis, from which the final netlist's gates come. Each step proves that the candidate, from any power-up state, behaves as the golden does from some power-up state, in mission mode (``scan_en`` and ``scan_mode`` at 0), so together they prove the final netlist against the patched RTL. Both steps were proved in release 1.3's run V4. A direct job, guided by the patched RTL's own synthesis, had ended without a verdict in four jobs of release 1.2 and two more of release 1.3 (run record of release 1.3). The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
 
 Pins and outline of the start are held by the sign-off's frozen check. Because the patch removes gates of the start, placement is held by the bar on moved cells rather than by the frozen placement. The cells removed are named in the run record of the ECO.
 

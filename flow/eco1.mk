@@ -152,7 +152,7 @@ check-floorplan: check-floorplan-eco1
 # black box: release 1.1's synthesized netlist with the same patch against the patched RTL,
 # then the final netlist against that patched netlist. both netlists keep the registers and
 # gates of release 1.1's synthesis, whose stages guide the search. a direct job from the
-# patched RTL to the final netlist found no relation between the registers (run record of
+# patched RTL to the final netlist found no correspondence between the registers (run record of
 # the ECO), and a step that ends without a proof fails the target.
 .PHONY: eq-eco1
 eq-eco1: $(BUILD)/eq/rpe_top_eco1/result.txt

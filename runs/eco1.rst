@@ -165,4 +165,4 @@ No mutant of the bench's draw landed in the new logic, so the skip gating and ``
 Later: the equivalence tool's proof
 -----------------------------------
 
-The equivalence tool's own proof of the final netlist against the patched RTL, which ended without a verdict here, was made in release 1.3's run V4 in two steps through release 1.1's synthesized netlist with the same patch, each giving EQUIVALENT (run record of release 1.3). ``make eq-eco1`` runs those two steps.
+The equivalence tool's own proof of the final netlist against the patched RTL, which ended without a verdict here, was made in release 1.3's run V4 in two steps through release 1.1's synthesized netlist with the same patch, each proved (run record of release 1.3). ``make eq-eco1`` runs those two steps.

@@ -200,7 +200,7 @@ Hand-off
 Equivalence of the ECO's netlist
 --------------------------------
 
-The equivalence tool's own proof of release 1.2's final netlist against the patched RTL had ended without a verdict in four jobs (run record of the ECO). Its diagnosis named no fault but found no relation between the registers. Its search was guided by the stages of the patched RTL's synthesis, whose gates and nets the final netlist does not hold: the final netlist is release 1.1's routed top, from release 1.1's synthesis, with the changed registers' cones copied in. On V4's build, beside the sign-off, the following jobs were run by hand in a scratch folder, with the project's job script and a job file like the project's top job (no reset, ``scan_en`` and ``scan_mode`` held at 0, three clocks, the partition a black box):
+The equivalence tool's own proof of release 1.2's final netlist against the patched RTL had ended without a verdict in four jobs (run record of the ECO), finding no correspondence between the registers. Its search was guided by the stages of the patched RTL's synthesis, whose gates and nets the final netlist does not hold: the final netlist is release 1.1's routed top, from release 1.1's synthesis, with the changed registers' cones copied in. On V4's build, beside the sign-off, the following jobs were run by hand in a scratch folder, with the project's job script and a job like the project's top job (no reset, ``scan_en`` and ``scan_mode`` held at 0, three clocks, the partition a black box). The tool's own lines are in the tools folder (log excerpts, run V4).
 
 .. list-table::
    :header-rows: 1
@@ -209,51 +209,44 @@ The equivalence tool's own proof of release 1.2's final netlist against the patc
      - Golden
      - Candidate
      - Guided by
-     - Verdict
+     - Result
    * - 5
      - patched RTL
      - ECO's final netlist
      - both syntheses' stages
-     - no verdict (exit 2), no relation between the registers, in 10 min
+     - no verdict, no correspondence between the registers, after 10 min
    * - 6
      - patched RTL, both resets held 8 cycles
      - ECO's final netlist
      - both syntheses' stages
-     - no verdict (exit 2), out of its 5,400 s
+     - no verdict, out of its 5,400 s
    * - 7
      - release 1.1's RTL
      - release 1.1's final netlist
      - release 1.1's synthesis
-     - EQUIVALENT, 40 s of CPU
+     - proved equal, 40 s of CPU
    * - 8
      - patched RTL
      - ECO's final netlist
      - release 1.1's synthesis
-     - no verdict (exit 2), no relation between the registers
+     - no verdict, no correspondence between the registers
    * - 9
      - patched RTL
      - release 1.1's synthesized netlist with the same patch (the patch script's)
      - release 1.1's synthesis
-     - EQUIVALENT
+     - proved equal
    * - 10
      - that patched netlist
      - ECO's final netlist
      - release 1.1's synthesis
-     - EQUIVALENT, 84 s
+     - proved equal, 84 s
    * - 11
      - that patched netlist
      - ECO's final netlist with one copied gate changed (``eco1__33051_``, AO33x2 to OA33x2, in the next state of ``u_config.skip[0]``)
      - release 1.1's synthesis
-     - no verdict (exit 2): ``u_config.skip[0]`` differs under a pairing that names do not give; the script fails
+     - not proved, ``u_config.skip[0]`` found to differ; the job script fails
 
-Jobs 9 and 10 chain into a proof of the final netlist against the patched RTL, since each is a proof in the tool's mode ``replace`` (every power-up of the candidate acts as one of the golden's) under the same constants. ``make eq-eco1`` now runs these two steps (``flow/eco1.mk``). It was run on V4's build at commit 7219f20:
-
-both steps gave EQUIVALENT, together in 127 s::
-
-    build/eq/rpe_top_eco1_synth: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; the golden powers up in whatever state serves; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8
-    build/eq/rpe_top_eco1: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; the golden powers up in whatever state serves; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 8; instances dropped: 0 in the golden, 931715 in the candidate
-
-The tool drops instances of cells without a logic function from the candidate. The final netlist has 970,383 leaf instances, 38,664 of them placed logic cells and the rest fill, decap and tap cells; the four instances between 931,715 and the 931,719 that this leaves were not identified.
+Jobs 9 and 10 chain into a proof of the final netlist against the patched RTL: each proves that the candidate, from any power-up state, behaves as the golden does from some power-up state, under the same held inputs, and that relation composes. ``make eq-eco1`` now runs these two steps (``flow/eco1.mk``). It was run on V4's build at commit 7219f20, and both steps proved equal, together in 127 s. The second step left out the final netlist's cells without a logic function. The final netlist has 970,383 leaf instances, 38,664 of them placed logic cells and the rest fill, decap and tap cells; the tool left out 931,715, and the four instances between that and the 931,719 that the counts leave were not identified.
 
 The proof holds in mission mode only (``scan_en`` and ``scan_mode`` at 0), leaves glitches on clocks and resets to the sign-off's crossing check, and compares the partitions at their pins. Job 11 shows the second step failing on a netlist that differs in one gate.
 
