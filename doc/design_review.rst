@@ -195,7 +195,7 @@ The runs that cover each finding are recorded in the run record of the grade's c
      - The plan had release 1.1's flow scripts and constraints read the period from a variable, and relied on the release run's byte-for-byte rebuild to show the edit harmless. GDS, netlists and SPEF are not committed, so after the edit nothing from before it is left to compare with, and release 1.1's scripts, which make uses to rebuild the start of release 1.2's ECO, would have changed.
      - serious
      - Release 1.1's constraints and flow scripts stay unchanged. The period is set only in the constraints, so the grade has constraint files of its own by mode, and make passes them and the grade's build folders to the same scripts. If a script that both grades use must change all the same, hashes of release 1.1's and the ECO's netlists, DEF and SPEF are recorded from a build before the change and compared after it.
-     - the history of release 1.1's four constraint files and flow scripts, which are unchanged from release 1.2 (5331d24) to the grade's first build (94a17c6). The grade's runs then needed three changes to scripts that both grades use (the partition's final stage, the top's global routing stage and its port procedures, runs G6 and G8). Before them the hashes of the final netlists, DEF and SPEF of release 1.1's partition and top and of the ECO's top were taken from release run V3's build. Release 1.1's partition and top were built again from the changed scripts, and every one of those files came out byte for byte the same (run record of the grade's closure).
+     - the history of release 1.1's four constraint files and flow scripts, which are unchanged from release 1.2 (5331d24) to the grade's first build (94a17c6). The grade's runs then needed three changes to scripts that both grades use (the partition's final stage, the top's global routing stage and its port procedures, runs G6 and G8). Before them the hashes of the final netlists, DEF and SPEF of release 1.1's partition and top and of the ECO's top were taken from release run V3's build. Release 1.1's partition and top were built again from the changed scripts, and every one of those files came out byte for byte the same (run record of the grade's closure). Release run V4 built them from a clean checkout with an empty build folder, and every one again had its recorded hash (run record of release 1.3).
    * - S3
      - In the grade ``lite_clk`` is ``clk`` divided by two, 450 MHz, not 400 MHz. A chip that keeps its AXI4-Lite fabric at 400 MHz beside a 900 MHz core has a ratio of 2.25, so ``lite_clk`` cannot come from the same divider with aligned edges, and every crossing between ``clk`` and ``lite_clk``, timed as synchronous and without a synchronizer, becomes an unsynchronized asynchronous path.
      - minor

@@ -736,7 +736,7 @@ The top's clock tree stage aims each partition's clock branch at the mean insert
 Results
 ~~~~~~~
 
-The figures come from the sign-off of both configurations and from the project's own checks on the grade. Setup slack is the worst at SS and hold slack the worst at FF, over both modes. The top's setup slack by clock is read from the sign-off's own path table, by the clock that captures each endpoint. The partition has only ``clk``.
+The figures come from the sign-off of both configurations and from the project's own checks on the grade. Release run V4, ``make signoff`` from a clean checkout with an empty build folder, built the grade again and found every one of them (run record of release 1.3). Setup slack is the worst at SS and hold slack the worst at FF, over both modes. The top's setup slack by clock is read from the sign-off's own path table, by the clock that captures each endpoint. The partition has only ``clk``.
 
 .. list-table::
    :header-rows: 1

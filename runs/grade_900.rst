@@ -205,4 +205,4 @@ Release 1.1's partition and top built from the changed shared scripts were byte 
     SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS rpe_top_eco1: 32 passed; not applicable: antenna, rebuilt
 
-The ECO's two planted faults were caught again. Release 1.1's top, which is the ECO's start and is not shipped, was not signed off again, and no ``make signoff`` over all five configurations from one clean checkout was run for release 1.3.
+The ECO's two planted faults were caught again. Release 1.1's top, which is the ECO's start and is not shipped, was not signed off again, and no ``make signoff`` over all five configurations from one clean checkout was run at that point. Release run V4 did both later, with SIGNOFF PASS at all five configurations (run record of release 1.3).
