@@ -189,6 +189,14 @@ The flat timing table of the grade, from the run's log::
     func   SS     pt_clk         165.5          0.0      0       32.6          0.0      0
     CHECK PASS flat_timing
 
+Release bars of the grade
+-------------------------
+
+After the hand-off and the equivalence jobs, ``signoff run --release`` was run on V4's build at commit dfa3647, first on the grade's partition (19 min) and then on its top (43 min), which reads the partition's report. Both passed with the figures above::
+
+    SIGNOFF PASS rpe_engine_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rpe_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Hand-off
 --------
 
@@ -253,6 +261,5 @@ The proof holds in mission mode only (``scan_en`` and ``scan_mode`` at 0), leave
 Not run in V4
 -------------
 
-- ``signoff run --release`` on the grade's two configurations. It passed in runs G6 and G8 (28 and 30 checks), on builds of the same flow scripts whose every recorded figure V4 found again; it was not repeated on V4's build.
 - The floorplan checks (``make check-floorplan``, ``make check-floorplan-900``), which are not part of ``make signoff``; they passed on the databases of runs X2 and G8.
 - CI of these commits, which runs on its own machine at each stop.

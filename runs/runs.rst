@@ -532,7 +532,7 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
    * - V4
      - all five
      - cf5766f, clean checkout, empty build folder
-     - whole sign-off of rpe_engine, rpe_top, rpe_top_eco1, rpe_engine_900 and rpe_top_900 (SIGNOFF PASS at all five), own checks on both shipped tops (all pass), hand-off of both grades, the ECO's equivalence proved in two steps
+     - whole sign-off of rpe_engine, rpe_top, rpe_top_eco1, rpe_engine_900 and rpe_top_900 (SIGNOFF PASS at all five), own checks on both shipped tops (all pass), hand-off of both grades, the ECO's equivalence proved in two steps, then --release on the grade's two levels (SIGNOFF PASS at both)
      - +146.2, +170.1, +128.8 (800 MHz); +130.6 engine, +56.9 top (900 MHz) (sign-off)
      - 0
      - +10.3, +7.7, +7.6; +11.6, +7.7 (sign-off, FF)
