@@ -16,28 +16,26 @@ all:
 	$(MAKE) test-cells synth synth-900 engine-done engine-900-done
 	$(MAKE) layout eq early check-floorplan pictures handoff test-checks checks top-900-done check-floorplan-900 checks-900
 
-# the builds that the sign-off reads: both grades' partitions side by side, then release
-# 1.1's top with the ECO on it beside the 900 MHz top, at the pinned thread count
+# the builds that the sign-off reads: both grades' partitions side by side, then both grades'
+# tops side by side, at the pinned thread count
 signoff-builds:
 	$(MAKE) -j2 handoff-engine engine-abstract engine-900-done
-	$(MAKE) -j2 handoff-top eco1-views eco1-gds eco1-patched-synth top-900-done
+	$(MAKE) -j2 handoff-top top-900-done
 
 # whole sign-off runs, one at a time, each run whatever the one before it gave: each grade's
-# partition before its top, since the top reads its report and views, then release 1.1's
-# top, the ECO on it, the 900 MHz top, and the project's own checks on both shipped tops
+# partition before its top, since the top reads its report and views, and then the project's
+# own checks on both tops
 signoff:
 	$(MAKE) signoff-builds; \
-	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; $(MAKE) signoff-eco1; eco=$$?; \
+	$(MAKE) signoff-engine; engine=$$?; $(MAKE) signoff-top; top=$$?; \
 		$(MAKE) signoff-engine-900; engine_900=$$?; $(MAKE) signoff-top-900; top_900=$$?; \
 		$(MAKE) checks; own=$$?; $(MAKE) checks-900; own_900=$$?; \
-		test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$engine_900 -eq 0 && \
+		test $$engine -eq 0 && test $$top -eq 0 && test $$engine_900 -eq 0 && \
 		test $$top_900 -eq 0 && test $$own -eq 0 && test $$own_900 -eq 0
 signoff-engine: handoff-engine engine-abstract
 	signoff run signoff/rpe_engine.toml
 signoff-top: handoff-top
 	signoff run signoff/rpe_top.toml
-signoff-eco1: handoff-top eco1-views eco1-gds eco1-patched-synth
-	signoff run signoff/rpe_top_eco1.toml
 
 # how the top's sign-off drop analysis divides each partition's current among the joins
 # between the top's M7 straps and the partition's M6 strap pins, read from its current files
@@ -47,35 +45,32 @@ joins:
 		$(BUILD)/rpe_top/final/rpe_top.def $(BUILD)/rpe_engine/views/rpe_engine.lef || exit 1; done
 
 # the manifest lists every file handed off, with its size, hash and the stage that made it.
-# the 800 MHz top handed off is release 1.2's, the ECO on release 1.1's routed top, and the
-# 900 MHz grade goes into a folder of its own with its own manifest.
+# the 900 MHz grade goes into a folder of its own with its own manifest.
 handoff:
 	$(MAKE) engine-done
 	$(MAKE) engine-900-done
-	$(MAKE) handoff-eco1 handoff-top-900
+	$(MAKE) handoff-top handoff-top-900
 	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff \
-		"$$commit$${status:+-dirty}, release 1.2 (top from the ECO eco1 on release 1.1's routed top)" \
-		$(ENGINE_HANDOFF_SOURCES) $(ECO1_HANDOFF_SOURCES)
+		"$$commit$${status:+-dirty}, release 1.4, the 800 MHz grade" \
+		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
 	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(HANDOFF_900) \
-		"$$commit$${status:+-dirty}, release 1.3, the 900 MHz grade" \
+		"$$commit$${status:+-dirty}, release 1.4, the 900 MHz grade" \
 		$(ENGINE_900_HANDOFF_SOURCES) $(TOP_900_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence
 # proof, each level's constraints before routing, the floorplan targets, and the bench with its
-# coverage and mutants, on release 1.1's top and on the patched top of the ECO alike. The
-# 900 MHz grade adds its synthesized netlists' early sign-off and its configurations' lock,
-# design and bench checks. The five runs share the machine side by side.
+# coverage and mutants. The 900 MHz grade adds its synthesized netlists' early sign-off and its
+# configurations' lock, design and bench checks. The four runs share the machine side by side.
 CI_GROUPS := lock,design,bench,coverage,mutants
 CI_GROUPS_900 := lock,design,bench
-ci: test-cells synth eq early early-eco1 check-floorplan-engine eco1-source synth-900 early-900
+ci: test-cells synth eq early check-floorplan-engine synth-900 early-900
 	signoff run signoff/rpe_engine.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_engine > $(BUILD)/ci_rpe_engine.log 2>&1 & engine=$$!; \
 	signoff run signoff/rpe_top.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top > $(BUILD)/ci_rpe_top.log 2>&1 & top=$$!; \
-	signoff run signoff/rpe_top_eco1.toml --only $(CI_GROUPS) --out $(BUILD)/signoff/ci_rpe_top_eco1 > $(BUILD)/ci_rpe_top_eco1.log 2>&1 & eco=$$!; \
 	signoff run signoff/rpe_engine_900.toml --only $(CI_GROUPS_900) --out $(BUILD)/signoff/ci_rpe_engine_900 > $(BUILD)/ci_rpe_engine_900.log 2>&1 & engine_900=$$!; \
 	signoff run signoff/rpe_top_900.toml --only $(CI_GROUPS_900) --out $(BUILD)/signoff/ci_rpe_top_900 > $(BUILD)/ci_rpe_top_900.log 2>&1 & top_900=$$!; \
-	wait $$engine; engine=$$?; wait $$top; top=$$?; wait $$eco; eco=$$?; wait $$engine_900; engine_900=$$?; wait $$top_900; top_900=$$?; \
-	cat $(BUILD)/ci_rpe_engine.log $(BUILD)/ci_rpe_top.log $(BUILD)/ci_rpe_top_eco1.log $(BUILD)/ci_rpe_engine_900.log $(BUILD)/ci_rpe_top_900.log; \
-	test $$engine -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$engine_900 -eq 0 && test $$top_900 -eq 0
+	wait $$engine; engine=$$?; wait $$top; top=$$?; wait $$engine_900; engine_900=$$?; wait $$top_900; top_900=$$?; \
+	cat $(BUILD)/ci_rpe_engine.log $(BUILD)/ci_rpe_top.log $(BUILD)/ci_rpe_engine_900.log $(BUILD)/ci_rpe_top_900.log; \
+	test $$engine -eq 0 && test $$top -eq 0 && test $$engine_900 -eq 0 && test $$top_900 -eq 0
 
 # kit views
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -101,7 +96,6 @@ TOP_NETLIST := $(BUILD)/rpe_top/synth/rpe_top.v
 
 include flow/layout.mk
 include scripts/checks.mk
-include flow/eco1.mk
 include flow/layout_900.mk
 
 # the netlist that equivalence proves, the engine's placed one where the layout names it
@@ -190,6 +184,3 @@ early-engine: $(ENGINE_EARLY)
 	signoff run signoff/rpe_engine.toml --early $(ENGINE_EARLY)
 early-top: $(TOP_EARLY)
 	signoff run signoff/rpe_top.toml --early $(TOP_EARLY)
-.PHONY: early-eco1
-early-eco1: $(ECO1_NETLIST)
-	signoff run signoff/rpe_top_eco1.toml --early $(ECO1_NETLIST)

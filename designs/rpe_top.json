@@ -93,7 +93,8 @@
       "+test=accept_burst",
       "+test=passthrough",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=count_skip"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,33 +1,33 @@
 {
   "top": "rpe_top",
   "files": [
-    "build/eco1/source/rtl/common/rpe_clock_gate.sv",
-    "build/eco1/source/rtl/common/rpe_reset_sync.sv",
-    "build/eco1/source/rtl/common/rpe_sram_256x128.sv",
-    "build/eco1/source/rtl/common/rpe_sram_256x32.sv",
-    "build/eco1/source/rtl/common/rpe_sram_256x64.sv",
-    "build/eco1/source/rtl/common/rpe_sram_64x256.sv",
-    "build/eco1/source/rtl/engine/rpe_fifo.sv",
-    "build/eco1/source/rtl/engine/rpe_alert_stage.sv",
-    "build/eco1/source/rtl/engine/rpe_combine.sv",
-    "build/eco1/source/rtl/engine/rpe_context.sv",
-    "build/eco1/source/rtl/engine/rpe_dfa_group.sv",
-    "build/eco1/source/rtl/engine/rpe_engine.sv",
-    "build/eco1/source/rtl/engine/rpe_engine_config.sv",
-    "build/eco1/source/rtl/engine/rpe_feed.sv",
-    "build/eco1/source/rtl/engine/rpe_header_queue.sv",
-    "build/eco1/source/rtl/engine/rpe_scan.sv",
-    "build/eco1/source/rtl/top/rpe_alert_merge.sv",
-    "build/eco1/source/rtl/top/rpe_config.sv",
-    "build/eco1/source/rtl/top/rpe_header_bank.sv",
-    "build/eco1/source/rtl/top/rpe_header_match.sv",
-    "build/eco1/source/rtl/top/rpe_ingress.sv",
-    "build/eco1/source/rtl/top/rpe_lite_slave.sv",
-    "build/eco1/source/rtl/top/rpe_parser.sv",
-    "build/eco1/source/rtl/top/rpe_passthrough.sv",
-    "build/eco1/source/rtl/top/rpe_rule_check.sv",
-    "build/eco1/source/rtl/top/rpe_steer.sv",
-    "build/eco1/source/rtl/top/rpe_top.sv"
+    "rtl/common/rpe_clock_gate.sv",
+    "rtl/common/rpe_reset_sync.sv",
+    "rtl/common/rpe_sram_256x128.sv",
+    "rtl/common/rpe_sram_256x32.sv",
+    "rtl/common/rpe_sram_256x64.sv",
+    "rtl/common/rpe_sram_64x256.sv",
+    "rtl/engine/rpe_fifo.sv",
+    "rtl/engine/rpe_alert_stage.sv",
+    "rtl/engine/rpe_combine.sv",
+    "rtl/engine/rpe_context.sv",
+    "rtl/engine/rpe_dfa_group.sv",
+    "rtl/engine/rpe_engine.sv",
+    "rtl/engine/rpe_engine_config.sv",
+    "rtl/engine/rpe_feed.sv",
+    "rtl/engine/rpe_header_queue.sv",
+    "rtl/engine/rpe_scan.sv",
+    "rtl/top/rpe_alert_merge.sv",
+    "rtl/top/rpe_config.sv",
+    "rtl/top/rpe_header_bank.sv",
+    "rtl/top/rpe_header_match.sv",
+    "rtl/top/rpe_ingress.sv",
+    "rtl/top/rpe_lite_slave.sv",
+    "rtl/top/rpe_parser.sv",
+    "rtl/top/rpe_passthrough.sv",
+    "rtl/top/rpe_rule_check.sv",
+    "rtl/top/rpe_steer.sv",
+    "rtl/top/rpe_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -69,13 +69,13 @@
       "sim/fakeram7_64x256.v",
       "sim/fakeram_256x128.v",
       "sim/fakeram_256x64.v",
-      "build/eco1/source/model/rpe_model_pkg.sv",
-      "build/eco1/source/model/rpe_tables_pkg.sv",
-      "build/eco1/source/tb/rpe_packet_pkg.sv",
-      "build/eco1/source/tb/rpe_tb.sv"
+      "model/rpe_model_pkg.sv",
+      "model/rpe_tables_pkg.sv",
+      "tb/rpe_packet_pkg.sv",
+      "tb/rpe_tb.sv"
     ],
     "inc": [
-      "build/eco1/source/tb"
+      "tb"
     ],
     "data": [
       "tests/cases"
@@ -98,7 +98,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco1/source/model/rpe_model_pkg.sv",
+  "model": "model/rpe_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -1,5 +1,5 @@
-# The 900 MHz grade has release 1.2's function and is built afresh from synthesis at its own
-# period. Release 1.1's flow scripts run unchanged on the grade's constraints and build folders,
+# The 900 MHz grade has the 800 MHz grade's function and is built afresh from synthesis at its
+# own period. Release 1.1's flow scripts run unchanged on the grade's constraints and build folders,
 # so the stamps and results of the 800 MHz builds do not move.
 
 .PHONY: synth-900 synth-engine-900 synth-top-900 layout-engine-900 layout-top-900 route-top-900 \
@@ -15,7 +15,7 @@ ENGINE_900_SDC := constraints/rpe_engine_900.func.sdc
 TOP_900_SDC := constraints/rpe_top_900.func.sdc
 TOP_900_SHIFT_SDC := constraints/rpe_top_900.shift.sdc
 
-# synthesis at the grade's period, the top from release 1.2's patched RTL
+# synthesis at the grade's period
 synth-900: synth-engine-900 synth-top-900
 synth-engine-900: $(ENGINE_900_NETLIST)
 synth-top-900: $(TOP_900_NETLIST)
@@ -30,11 +30,11 @@ $(ENGINE_900_NETLIST): $(STAMPS)/engine_900_synth.sha
 	$(engine_900_synth_variables) $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	cat $(@D)/summary.txt
 
-top_900_synth_variables = $(call synth_variables,rpe_top,$(TOP_900_NETLIST),$(TOP_MACRO_LIBERTY),$(ECO1_RTL),rpe_engine,1) \
+top_900_synth_variables = $(call synth_variables,rpe_top,$(TOP_900_NETLIST),$(TOP_MACRO_LIBERTY),$(TOP_RTL),rpe_engine,1) \
 	SYNTH_SDC=$(TOP_900_SDC)
-top_900_synth_inputs := tools/synth.tcl $(TOP_900_SDC) $(CELLS_DONT_USE) $(ECO1_RTL) $(TOP_RTL) $(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY)
+top_900_synth_inputs := tools/synth.tcl $(TOP_900_SDC) $(CELLS_DONT_USE) $(TOP_RTL) $(SLOW_LIBERTY) $(TOP_MACRO_LIBERTY)
 top_900_synth_settings := $(TOOL_VERSIONS) $(top_900_synth_variables)
-$(STAMPS)/top_900_synth.sha: $(CELLS_DONT_USE) $(ECO1_SOURCE_DONE)
+$(STAMPS)/top_900_synth.sha: $(CELLS_DONT_USE)
 $(TOP_900_NETLIST): $(STAMPS)/top_900_synth.sha
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(top_900_synth_variables) $(SYNTH) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
@@ -220,7 +220,7 @@ handoff-top-900: top-900-done
 # sign-off of both levels of the grade; the top reads the partition's report
 signoff-engine-900: engine-900-done
 	signoff run signoff/rpe_engine_900.toml
-signoff-top-900: top-900-done eco1-source
+signoff-top-900: top-900-done
 	signoff run signoff/rpe_top_900.toml
 
 # floorplan and scan targets on the grade's placed partition and routed top

@@ -8,19 +8,19 @@ PYTHON ?= python3 -B
 checks: check-scan check-reset check-flat check-levels check-cells check-slvt
 test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
 
-# final results of both levels, the top as shipped: release 1.2, the ECO on release 1.1's top
-SHIPPED_TOP := $(BUILD)/rpe_top_eco1
+# final results of both levels of the 800 MHz grade
+SHIPPED_TOP := $(TOP_LAYOUT)
 FINAL_ENGINE_NETLIST ?= $(BUILD)/rpe_engine/final/rpe_engine.v
 FINAL_TOP_NETLIST ?= $(SHIPPED_TOP)/final/rpe_top.v
 FINAL_ENGINE_DEF ?= $(BUILD)/rpe_engine/final/rpe_engine.def
 FINAL_TOP_DEF ?= $(SHIPPED_TOP)/final/rpe_top.def
 ENGINE_CHAINS ?= $(BUILD)/rpe_engine/place_global/scan_chains.tsv
-TOP_CHAINS ?= $(SHIPPED_TOP)/eco/scan_chains.tsv
+TOP_CHAINS ?= $(SHIPPED_TOP)/place_global/scan_chains.tsv
 ENGINE_SPEF_SS ?= $(BUILD)/rpe_engine/final/rpe_engine_slow.spef
 ENGINE_SPEF_FF ?= $(BUILD)/rpe_engine/final/rpe_engine_fast.spef
 TOP_SPEF_SS ?= $(SHIPPED_TOP)/final/rpe_top_slow.spef
 TOP_SPEF_FF ?= $(SHIPPED_TOP)/final/rpe_top_fast.spef
-SHIPPED_TOP_RTL ?= $(ECO1_RTL)
+SHIPPED_TOP_RTL ?= $(TOP_RTL)
 FLAT_SDC_FUNC ?= constraints/rpe_top.func.sdc
 FLAT_SDC_SHIFT ?= constraints/rpe_top.shift.sdc
 CHECK_ENGINE_LEF ?= $(BUILD)/rpe_engine/abstract/rpe_engine.lef
@@ -73,7 +73,7 @@ test-check-scan:
 
 # four-state reset check, on the RTL and on the final netlist
 check-reset: check-reset-rtl check-reset-netlist
-check-reset-rtl: $(BUILD)/eco1/source/applied.txt
+check-reset-rtl:
 	$(call run_check,reset_rtl,$(PYTHON) scripts/reset_check.py --bench scripts/reset_check_tb.sv --sim "$(SIM_RUN)" \
 		--work $(CHECKS)/reset_rtl $(SHIPPED_TOP_RTL) $(sort $(wildcard sim/*.v)))
 check-reset-netlist:

@@ -15,6 +15,7 @@ module rpe_tb;
   localparam bit [19:0] ADDRESS_SIZE = 20'h004;
   localparam bit [19:0] ADDRESS_CTRL = 20'h008;
   localparam bit [19:0] ADDRESS_STATUS = 20'h00c;
+  localparam bit [19:0] ADDRESS_REVISION = 20'h014;
   localparam bit [19:0] ADDRESS_SNAPSHOT = 20'h020;
   localparam bit [19:0] ADDRESS_BROADCAST = 20'h20000;
 
@@ -163,6 +164,41 @@ module rpe_tb;
   longint lite_reset_fall_cycle = 0;
   bit enable_requested = 0;
   longint alerts_since_reset = 0;
+  longint alerts_counted = 0;
+
+  // counter events since the last quiet snapshot, each with the cycle of its port event and of
+  // its packet's first beat, for the bounds that a change of skip allows
+  localparam int COUNT_PACKETS = 0;
+  localparam int COUNT_BYTES = 1;
+  localparam int COUNT_ALERTS = 2;
+
+  typedef struct {
+    int kind;
+    int engine;
+    longint amount;
+    longint event_cycle;
+    longint taken_cycle;
+    bit header_only;
+  } count_event_t;
+
+  bit count_events_on = 0;
+  count_event_t count_events[$];
+  longint taken_cycle_of_tag[256];
+  longint discarded_beats = 0;
+
+  function automatic void record_count(int kind, int engine, longint amount, longint taken_cycle,
+                                       bit header_only = 0);
+    count_event_t event_record;
+    if (!count_events_on)
+      return;
+    event_record.kind = kind;
+    event_record.engine = engine;
+    event_record.amount = amount;
+    event_record.event_cycle = cycle;
+    event_record.taken_cycle = taken_cycle;
+    event_record.header_only = header_only;
+    count_events.push_back(event_record);
+  endfunction
 
   // ingress driver state
   rpe_packet_fifo packet_queue[4];
@@ -229,16 +265,26 @@ module rpe_tb;
 
   function automatic void beat_taken(int e);
     rpe_packet packet;
+    parse_t p;
     packet = current_packet[e];
     beats_taken++;
+    if (packet.discard)
+      discarded_beats++;
     if (beat_index[e] == 0 && !packet.discard) begin
       engine_packets[e]++;
       if (packet.hold_model)
         model_hold = 1;
       if (model_hold)
         held_packets.push(packet);
-      else
+      else begin
         run_model(packet);
+        if (count_events_on) begin
+          p = model.parse(packet);
+          taken_cycle_of_tag[packet.tag] = cycle;
+          record_count(COUNT_PACKETS, e, 1, cycle);
+          record_count(COUNT_BYTES, e, p.payload_length, cycle);
+        end
+      end
     end
     if (!packet.discard)
       ingress_payload_bytes[e] += payload_in_beat(packet, beat_index[e]);
@@ -385,6 +431,8 @@ module rpe_tb;
     end
     model.core_reset();
     alerts_since_reset = 0;
+    alerts_counted = 0;
+    count_events.delete();
     enable_requested = 0;
   endfunction
 
@@ -417,6 +465,9 @@ module rpe_tb;
       return;
     end
     alerts_since_reset++;
+    if (model.alert_counted(record))
+      alerts_counted++;
+    record_count(COUNT_ALERTS, record[17:16], 1, taken_cycle_of_tag[record[39:32]], record[8]);
     last_alert_cycle = cycle;
     if (record[8]) begin
       header_alerts_seen++;
@@ -553,6 +604,10 @@ module rpe_tb;
   bit lite_write_busy = 0;
   bit lite_read_busy = 0;
 
+  // the cycle in which the last write was first offered, and the one after its response
+  longint write_offered_cycle = 0;
+  longint write_answered_cycle = 0;
+
   task automatic lite_write(input bit [19:0] address, input bit [31:0] data, output int response);
     bit address_done;
     bit data_done;
@@ -577,6 +632,7 @@ module rpe_tb;
     s_axil_wstrb = $urandom();
     s_axil_wvalid = 1;
     s_axil_bready = response_ready();
+    write_offered_cycle = cycle;
     address_done = 0;
     data_done = 0;
     waited = 0;
@@ -606,6 +662,7 @@ module rpe_tb;
       if (response_now) begin
         s_axil_bready = 0;
         response = response_code;
+        write_answered_cycle = cycle;
         break;
       end
       s_axil_bready = response_ready();
@@ -886,11 +943,11 @@ module rpe_tb;
     settled = 0;
     while (!settled) begin
       take_snapshot(s);
-      settled = s.bytes == 32'(model.payload_bytes) && s.decisions == 32'(model.packets)
-                && s.packets == 32'(model.packets);
+      settled = s.bytes == 32'(model.counted_bytes) && s.decisions == 32'(model.packets)
+                && s.packets == 32'(model.counted_packets);
       if (!settled && cycle - start > limit_cycles) begin
         fail($sformatf("counters after traffic: bytes %0d decisions %0d packets %0d, expected %0d %0d %0d",
-                       s.bytes, s.decisions, s.packets, model.payload_bytes, model.packets, model.packets));
+                       s.bytes, s.decisions, s.packets, model.counted_bytes, model.packets, model.counted_packets));
         return;
       end
       if (!settled)
@@ -898,8 +955,8 @@ module rpe_tb;
     end
     wait_cycles(100);
     take_snapshot(s);
-    if (s.alerts != 32'(alerts_since_reset))
-      fail($sformatf("SNAP_ALERTS %0d, alerts seen %0d", s.alerts, alerts_since_reset));
+    if (s.alerts != 32'(alerts_counted))
+      fail($sformatf("SNAP_ALERTS %0d, alerts counted %0d", s.alerts, alerts_counted));
     if (s.cycles > 32'(s.bench_cycle - core_reset_rise_cycle) || s.cycles + 40 < 32'(s.bench_cycle - core_reset_rise_cycle))
       fail($sformatf("SNAP_CYCLES %0d against %0d cycles since reset", s.cycles, s.bench_cycle - core_reset_rise_cycle));
     if (expected_alerts() > 0)
@@ -964,7 +1021,8 @@ module rpe_tb;
 
   task automatic watchdog();
     longint limit;
-    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure" ? 60000 : 45000;
+    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure"
+            ? 60000 : test_name == "count_skip" ? 90000 : 45000;
     #(period_ns * limit);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     $display("BENCH FAIL");
@@ -1009,6 +1067,12 @@ module rpe_tb;
       "accept_burst": test_accept_burst();
       "passthrough": test_passthrough();
       "random": test_random();
+      "count_skip": begin
+        test_count_skip();
+        core_reset_pulse(6);
+        wait_cycles(20);
+        test_registers_1_1();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     check_engine_status();

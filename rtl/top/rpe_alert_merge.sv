@@ -4,6 +4,7 @@ module rpe_alert_merge #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic [3:0]  skip,
 
   input  logic [3:0]  engine_valid,
   input  logic [41:0] engine_data [4],
@@ -149,7 +150,7 @@ module rpe_alert_merge #(
       skid_valid <= 1'b0;
       alert_sent <= 1'b0;
     end else begin
-      alert_sent <= m_axis_tvalid && m_axis_tready;
+      alert_sent <= m_axis_tvalid && m_axis_tready && !skip[m_axis_tdata[17:16]];
       if (load) begin
         m_axis_tvalid <= skid_valid || pick;
         skid_valid <= 1'b0;

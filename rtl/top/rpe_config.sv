@@ -13,6 +13,7 @@ module rpe_config #(
   output logic [31:0]  core_rdata,
 
   output logic         enable,
+  output logic [3:0]   skip,
   input  logic [3:0]   discard,
   input  logic [3:0]   idle,
   input  logic [3:0]   byte_scanned,
@@ -43,6 +44,7 @@ module rpe_config #(
 );
 
   localparam logic [31:0] ID = 32'h5250_4531;
+  localparam logic [31:0] REVISION = 32'd1;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -114,7 +116,8 @@ module rpe_config #(
     if (!rst_n) begin
       byte_sum <= 3'd0;
     end else begin
-      byte_sum <= 3'(byte_scanned[0]) + 3'(byte_scanned[1]) + 3'(byte_scanned[2]) + 3'(byte_scanned[3]);
+      byte_sum <= 3'(byte_scanned[0] && !skip[0]) + 3'(byte_scanned[1] && !skip[1]) + 3'(byte_scanned[2] && !skip[2])
+                  + 3'(byte_scanned[3] && !skip[3]);
     end
   end
 
@@ -142,6 +145,7 @@ module rpe_config #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable <= 1'b0;
+      skip <= 4'b0000;
       snap_cycles <= 32'd0;
       snap_bytes <= 32'd0;
       snap_decisions <= 32'd0;
@@ -156,6 +160,7 @@ module rpe_config #(
     end else if (control_write) begin
       if (address[15:2] == 14'h002) begin
         enable <= wdata[0];
+        skip <= wdata[7:4];
       end
       if (address[15:2] == 14'h008) begin
         snap_cycles <= cycles;
@@ -187,8 +192,9 @@ module rpe_config #(
     case (address[15:2])
       14'h000: control_rdata = ID;
       14'h001: control_rdata = {24'd0, 4'd4, 4'(GROUPS)};
-      14'h002: control_rdata = {31'd0, enable};
+      14'h002: control_rdata = {24'd0, skip, 3'd0, enable};
       14'h003: control_rdata = {24'd0, idle, discard};
+      14'h005: control_rdata = REVISION;
       14'h009: control_rdata = snap_cycles;
       14'h00a: control_rdata = snap_bytes;
       14'h00b: control_rdata = snap_decisions;

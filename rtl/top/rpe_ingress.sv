@@ -4,6 +4,7 @@ module rpe_ingress #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         enable,
+  input  logic [3:0]   skip,
 
   input  logic [127:0] s_axis_tdata,
   input  logic [15:0]  s_axis_tkeep,
@@ -208,7 +209,7 @@ module rpe_ingress #(
       tag_count <= 8'd0;
       packet_taken <= 1'b0;
     end else begin
-      packet_taken <= admit && port_first;
+      packet_taken <= admit && port_first && !skip[port_engine];
       if (admit && port_first) begin
         tag_count <= tag_count + 8'd1;
       end

@@ -117,6 +117,7 @@ module rpe_top (
 
   // ingress and parsing
   logic         enable;
+  logic [3:0]   skip;
   logic [3:0]   discard;
   logic         packet_taken;
 
@@ -159,6 +160,7 @@ module rpe_top (
     .clk                 (clk),
     .rst_n               (unit_reset_n),
     .enable              (enable),
+    .skip                (skip),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tkeep        (s_axis_tkeep),
     .s_axis_tlast        (s_axis_tlast),
@@ -359,6 +361,7 @@ module rpe_top (
     .clk           (clk),
     .rst_n         (unit_reset_n),
     .scan_mode     (scan_mode),
+    .skip          (skip),
     .engine_valid  (alert_valid),
     .engine_data   (alert_data),
     .engine_ready  (alert_ready),
@@ -440,6 +443,7 @@ module rpe_top (
     .core_done       (core_done),
     .core_rdata      (core_rdata),
     .enable          (enable),
+    .skip            (skip),
     .discard         (discard),
     .idle            (idle),
     .byte_scanned    (stat_byte),
