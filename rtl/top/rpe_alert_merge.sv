@@ -168,11 +168,12 @@ module rpe_alert_merge #(
     end
   end
 
-  // alerts of each engine not yet sent, the output and skid registers named by their engine field
+  // alerts of each engine not yet taken, header-only ones included, the output and skid registers named
+  // by their engine field
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      busy[e] = queue_valid[e] || (m_axis_tvalid && !m_axis_tdata[8] && (m_axis_tdata[17:16] == 2'(e)))
-                || (skid_valid && !skid_data[8] && (skid_data[17:16] == 2'(e)));
+      busy[e] = queue_valid[e] || (m_axis_tvalid && (m_axis_tdata[17:16] == 2'(e)))
+                || (skid_valid && (skid_data[17:16] == 2'(e)));
     end
   end
 

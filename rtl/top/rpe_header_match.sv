@@ -258,10 +258,13 @@ module rpe_header_match #(
     end
   end
 
-  // an engine is busy here while its packet waits or one of its vectors is not yet freed
+  // an engine is busy here while its packet waits, one of its vectors is not yet freed, or one of its
+  // header-only alerts is queued or offered to the alert merge
+  logic [3:0] alert_held;
+
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      busy[e] = header_waiting[e] || (credit[e] != 2'(CREDITS));
+      busy[e] = header_waiting[e] || (credit[e] != 2'(CREDITS)) || alert_held[e];
     end
   end
 
@@ -453,6 +456,34 @@ module rpe_header_match #(
     if (alert_take) begin
       alert_data <= {16'd0, 8'd0, alerts[alert_read].tag, 4'd0, alerts[alert_read].zone, alerts[alert_read].flow,
                      7'd0, 1'b1, alerts[alert_read].slice, alert_bit};
+    end
+  end
+
+  // queue entries in use, for the engines' busy flags
+  logic [ALERT_DEPTH-1:0] alert_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alert_used <= '0;
+    end else begin
+      for (int i = 0; i < ALERT_DEPTH; i++) begin
+        if (alert_push && (alert_write == ALERT_BITS'(i))) begin
+          alert_used[i] <= 1'b1;
+        end else if (alert_pop && (alert_read == ALERT_BITS'(i))) begin
+          alert_used[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      alert_held[e] = alert_valid && (alert_data[17:16] == 2'(e));
+      for (int i = 0; i < ALERT_DEPTH; i++) begin
+        if (alert_used[i] && (alerts[i].flow[1:0] == 2'(e))) begin
+          alert_held[e] = 1'b1;
+        end
+      end
     end
   end
 

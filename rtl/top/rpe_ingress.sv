@@ -123,11 +123,19 @@ module rpe_ingress #(
   assign port_free = !port_valid || admit || drop;
 
   // skid and ready
+  // a beat sent against its engine's flag holds the place of the skid register until it has moved on,
+  // so that no beat is taken behind it
   logic skid_valid_next;
+  logic unpromised_next;
   logic ready_next;
+  logic incoming_promised;
+  logic skid_promised;
+  logic port_promised;
 
   assign skid_valid_next = !port_free && (skid_valid || incoming);
-  assign ready_next = enable && !skid_valid_next;
+  assign unpromised_next = port_free ? (skid_valid ? !skid_promised : (incoming && !incoming_promised))
+                                     : (port_valid && !port_promised);
+  assign ready_next = enable && !skid_valid_next && !unpromised_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,9 +334,6 @@ module rpe_ingress #(
 
   // beats sent while their flag was high in one of the two cycles before their edge
   logic [3:0] engine_ready_last;
-  logic       incoming_promised;
-  logic       skid_promised;
-  logic       port_promised;
 
   assign incoming_promised = incoming
                              && (s_axis_engine_ready[s_axis_tuser[1:0]] || engine_ready_last[s_axis_tuser[1:0]]);
@@ -362,14 +367,26 @@ module rpe_ingress #(
   always_ff @(posedge clk) begin
     if (rst_n && check_armed == 16'h5a3c) begin
       assert (!(port_valid && port_promised) || admit || drop);
+      assert (!(skid_valid && skid_promised));
     end
   end
 
-  // beats of an engine still in ingress, the parser or steering
+  // engines with a packet started since reset, whose parser state may hold part of a header
+  logic [3:0] started;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 4'b0000;
+    end else if (admit && port_first) begin
+      started[port_engine] <= 1'b1;
+    end
+  end
+
+  // beats of an engine still in ingress, the parser or steering, and a header begun in the parser
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       busy[e] = (port_valid && (port_engine == 2'(e))) || (skid_valid && (skid_user[1:0] == 2'(e)))
-                || (queued[e] != '0);
+                || (queued[e] != '0) || (started[e] && !header_done[e]);
     end
   end
 

@@ -61,9 +61,12 @@ module rpe_top (
   );
 
   // engines register their reset once more, so the top's units take it one flop later to leave reset with them
+  logic [2:0] unit_reset_held_n;
+
   always_ff @(posedge clk) begin
     engine_reset_n <= core_reset_sync;
     unit_reset_n <= engine_reset_n;
+    unit_reset_held_n <= {unit_reset_held_n[1:0], unit_reset_n};
   end
 
   rpe_reset_sync u_lite_reset (
@@ -392,9 +395,11 @@ module rpe_top (
   logic [31:0] core_rdata;
   logic        core_reset;
 
-  // the AXI4-Lite side samples the core reset from every flop of the chain, so even the shortest reset
-  // lasts at least one lite_clk edge
-  assign core_reset = !(core_reset_sync && engine_reset_n && unit_reset_n);
+  // the AXI4-Lite side takes the core reset only from flops that rst_n never clears directly, because the
+  // synchronizer's output falls at any moment against lite_clk. it is held three clk cycles past the units'
+  // reset, so even the shortest reset spans two lite_clk edges, and the control unit takes no request
+  // until the front end has answered the one it held
+  assign core_reset = !(unit_reset_n && (&unit_reset_held_n));
 
   rpe_lite_slave u_lite_slave (
     .lite_clk        (lite_clk),
@@ -425,6 +430,10 @@ module rpe_top (
     .core_reset      (core_reset)
   );
 
+  logic core_request;
+
+  assign core_request = request && !core_reset;
+
   logic [3:0]  cfg_valid;
   logic        cfg_write;
   logic [15:0] cfg_addr;
@@ -435,7 +444,7 @@ module rpe_top (
   ) u_config (
     .clk             (clk),
     .rst_n           (unit_reset_n),
-    .request         (request),
+    .request         (core_request),
     .request_write   (request_write),
     .request_address (request_address),
     .request_wdata   (request_wdata),
