@@ -150,3 +150,29 @@ reason = "registers and table words are 32 bits and word aligned, and the interf
 what = "unread_input"
 names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every write is a full word, so the interface specification ignores the write strobes"
+
+# faults in the engine skip field and in the engines' busy flags and ingress ready, which the
+# bench must catch
+[[fault]]
+patch = "tests/faults/skip_alert_engine.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skip_byte_sum.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_merge_header_alerts.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_header_queue.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_unpromised.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/idle_partial_header.patch"
+fails = "bench"

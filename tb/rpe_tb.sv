@@ -205,6 +205,7 @@ module rpe_tb;
   rpe_packet current_packet[4];
   int beat_index[4];
   bit hold_engine[4];
+  int pause_beat[4] = '{-1, -1, -1, -1};
   bit ignore_engine_ready = 0;
   bit header_beats_ignore_ready[4] = '{0, 0, 0, 0};
   longint beats_against_ready = 0;
@@ -331,6 +332,8 @@ module rpe_tb;
       current_packet[e] = packet_queue[e].take();
       beat_index[e] = 0;
     end
+    if (beat_index[e] == pause_beat[e])
+      return 0;
     if (ignore_engine_ready)
       return 1;
     if (header_beats_ignore_ready[e] && beat_index[e] < 3)
@@ -1021,8 +1024,9 @@ module rpe_tb;
 
   task automatic watchdog();
     longint limit;
-    limit = test_name == "workload" ? 90000 : test_name == "accept_burst" || test_name == "backpressure"
-            ? 60000 : test_name == "count_skip" ? 90000 : 45000;
+    limit = test_name == "workload" || test_name == "count_skip" || test_name == "backpressure" ? 90000
+            : test_name == "flow_context" ? 75000 : test_name == "accept_burst" || test_name == "core_reset" ? 60000
+            : 45000;
     #(period_ns * limit);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
     $display("BENCH FAIL");
@@ -1058,11 +1062,26 @@ module rpe_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        core_reset_pulse(6);
+        wait_cycles(20);
+        test_reset_phase();
+      end
       "lite_reset": test_lite_reset();
       "table_load": test_table_load();
-      "flow_context": test_flow_context();
-      "backpressure": test_backpressure();
+      "flow_context": begin
+        test_flow_context();
+        core_reset_pulse(6);
+        wait_cycles(20);
+        test_status_idle();
+      end
+      "backpressure": begin
+        test_backpressure();
+        core_reset_pulse(6);
+        wait_cycles(20);
+        test_against_ready();
+      end
       "protocols": test_protocols();
       "accept_burst": test_accept_burst();
       "passthrough": test_passthrough();

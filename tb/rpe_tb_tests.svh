@@ -1776,3 +1776,539 @@
     traffic_on = 0;
     drain();
   endtask
+
+  // STATUS.idle against what the bench holds of each engine
+
+  // an engine holds something while a packet of it is open at ingress or one of its alerts is expected
+  function automatic bit [3:0] engines_holding();
+    bit [3:0] holding;
+    for (int e = 0; e < 4; e++) begin
+      holding[e] = expect_header[e].size() + expect_content[e].size() > 0;
+      if (current_packet[e] != null)
+        if (beat_index[e] > 0 && !current_packet[e].discard)
+          holding[e] = 1;
+    end
+    return holding;
+  endfunction
+
+  // an engine that held something before and after the read must read busy, and the quiet ones idle
+  task automatic check_idle(string when, bit [3:0] quiet, output bit passed);
+    bit [31:0] status;
+    bit [3:0] holding;
+    int errors_before;
+    string packet_state;
+    errors_before = errors;
+    holding = engines_holding();
+    read_register(ADDRESS_STATUS, status);
+    holding &= engines_holding();
+    for (int e = 0; e < 4; e++) begin
+      packet_state = "ended";
+      if (current_packet[e] != null)
+        packet_state = $sformatf("open at beat %0d", beat_index[e]);
+      if (holding[e] && status[4 + e])
+        fail($sformatf("%s: STATUS %h reads engine %0d idle with %0d alerts of it not taken and its packet %s", when,
+                       status, e, expect_header[e].size() + expect_content[e].size(), packet_state));
+      if (quiet[e] && !status[4 + e])
+        fail($sformatf("%s: STATUS %h reads engine %0d busy with nothing of it in the block", when, status, e));
+    end
+    passed = errors == errors_before;
+  endtask
+
+  function automatic void alerts_held();
+    ready_mode = 2;
+    ready_low_cycles = 1 << 30;
+    ready_high_cycles = 1;
+    ready_phase = 0;
+  endfunction
+
+  // the alert sink takes one alert, in this cycle or the next
+  function automatic void take_one_alert();
+    ready_phase = ready_low_cycles - 1;
+  endfunction
+
+  function automatic rpe_packet header_only_packet(int e, int hits);
+    return tcp_packet(flow_of(e, 60 + hits), 0, 1, quiet_payload(2), 80, FLAG_ACK, 5, 5, 32'h0a01_0203, 32'hc0a8_0109,
+                      16'(1000 + hits));
+  endfunction
+
+  // a packet whose source port hits header-only rules 10 to 9 + hits, with m_axis_tready low, then its
+  // alerts taken one at a time. A packet of engine ahead with two such alerts goes first, so that they fill
+  // the alert merge and those of engine e wait in the header matcher
+  task automatic idle_with_header_alerts(int e, int hits, int ahead = -1);
+    int tries;
+    int reads;
+    bit passed;
+    bit [3:0] quiet;
+    string when;
+    when = $sformatf("%0d header-only alerts of engine %0d", hits, e);
+    quiet = ~(4'b0001 << e);
+    alerts_held();
+    if (ahead >= 0) begin
+      when = $sformatf("%s after two of engine %0d", when, ahead);
+      quiet &= ~(4'b0001 << ahead);
+      send(header_only_packet(ahead, 2));
+      wait_until_idle();
+      wait_cycles(100);
+    end
+    send(header_only_packet(e, hits));
+    wait_until_idle();
+    if (expect_header[e].size() != hits || expect_content[e].size() != 0)
+      fail($sformatf("%s: the model expects %0d header-only and %0d content alerts", when, expect_header[e].size(),
+                     expect_content[e].size()));
+    wait_cycles($urandom_range(400, 100));
+    check_idle({when, ", none taken"}, quiet, passed);
+
+    // after the first miss the alerts are taken without further reads
+    tries = 0;
+    reads = 1;
+    while (expected_alerts() > 0 && tries < 3 * (hits + 2)) begin
+      take_one_alert();
+      wait_cycles(24);
+      if (passed) begin
+        check_idle($sformatf("%s, %0d not taken", when, expected_alerts()), quiet, passed);
+        reads++;
+      end
+      tries++;
+    end
+    ready_mode = 0;
+    wait_idle(~quiet);
+    note($sformatf("CASE STATUS.idle with %s behind m_axis_tready low, read %0d times", when, reads));
+  endtask
+
+  // one packet paused by the upstream after its first beats
+  task automatic idle_in_packet(int e, int beats, int ihl, int data_offset, int payload);
+    rpe_packet packet;
+    int waited;
+    bit passed;
+    string when;
+    packet = tcp_packet(flow_of(e, 70 + beats), 0, 1, quiet_payload(payload), 80, FLAG_ACK, ihl, data_offset);
+    when = $sformatf("engine %0d paused after %0d of %0d beats, with a %0d-byte header", e, beats, packet.beats(),
+                     4 * ihl + 4 * data_offset);
+    pause_beat[e] = beats;
+    send(packet);
+    waited = 0;
+    while (current_packet[e] != packet || beat_index[e] < beats || s_axis_tvalid) begin
+      wait_cycles(1);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: the beats were not taken", when));
+        break;
+      end
+    end
+    wait_cycles($urandom_range(200, 40));
+    check_idle(when, ~(4'b0001 << e), passed);
+    pause_beat[e] = -1;
+    wait_until_idle();
+    wait_idle(4'b0001 << e);
+    note($sformatf("CASE STATUS.idle with %s", when));
+  endtask
+
+  task automatic test_status_idle();
+    bit passed;
+    tables = new();
+    for (int j = 0; j < 8; j++)
+      if (!tables.read_line("range", $sformatf("range %0d %0d 2000", j, 1001 + j)))
+        fail("cannot set the range comparators of the idle run");
+    for (int rule = 10; rule < 18; rule++)
+      if (!tables.read_line("header", $sformatf("header 0 %0d 1 00 00 any any %0d any 00 00", rule, rule - 10)))
+        fail("cannot set the header rules of the idle run");
+    tables.compile();
+    setup(tables);
+    check_idle("after bring-up", 4'b1111, passed);
+
+    // header-only alerts of every engine waiting on m_axis, then in the header matcher behind another engine's
+    for (int hits = 2; hits <= 8; hits++)
+      idle_with_header_alerts(hits % 4, hits);
+    for (int e = 0; e < 4; e++)
+      idle_with_header_alerts(e, 3, (e + 1) % 4);
+
+    // packets paused in their header and after it, by an upstream that sees engine_ready through a register
+    registered_ready_mode = 1;
+    for (int e = 0; e < 4; e++) begin
+      for (int beats = 1; beats <= 5; beats++)
+        idle_in_packet(e, beats, 5, 5, 56);
+      idle_in_packet(e, 3, 15, 15, 8);
+      idle_in_packet(e, 6, 15, 15, 8);
+    end
+    registered_ready_mode = 0;
+    drain();
+  endtask
+
+  // beats sent against engine_ready: such a beat, taken with its engine's flag low in the cycle before its
+  // edge and in the one before that, holds the skid register, so tready is low from the next cycle until the
+  // beat has moved on. every other beat moves on at once, so tready is high whenever no such beat is held
+
+  bit skid_check_on = 0;
+  logic [3:0] engine_ready_before = 0;
+  bit held_against_ready = 0;
+  bit tready_low_seen = 0;
+  int held_engine = 0;
+  longint held_cycle = 0;
+  longint held_count = 0;
+  longint last_hold = 0;
+  longint longest_hold = 0;
+  longint flagged_beats[4] = '{0, 0, 0, 0};
+
+  always @(posedge clk) begin
+    int e;
+    if (skid_check_on && rst_n === 1'b1) begin
+      if (held_against_ready && s_axis_tready === 1'b1) begin
+        if (cycle == held_cycle + 1) begin
+          fail($sformatf("tready high in the cycle after a beat of engine %0d sent against engine_ready was taken",
+                         held_engine));
+          if (s_axis_tvalid)
+            fail($sformatf("beat of engine %0d taken behind a beat of engine %0d sent against engine_ready",
+                           s_axis_tuser[1:0], held_engine));
+        end
+        last_hold = cycle - held_cycle - 1;
+        if (last_hold > longest_hold)
+          longest_hold = last_hold;
+        held_against_ready = 0;
+      end
+      else if (!held_against_ready && s_axis_tready !== 1'b1) begin
+        if (!tready_low_seen)
+          fail("tready low while no beat sent against engine_ready is held");
+        tready_low_seen = 1;
+      end
+      if (s_axis_tready === 1'b1)
+        tready_low_seen = 0;
+      if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        e = s_axis_tuser[1:0];
+        if (s_axis_engine_ready[e] !== 1'b1 && engine_ready_before[e] !== 1'b1) begin
+          held_against_ready = 1;
+          held_engine = e;
+          held_cycle = cycle;
+          held_count++;
+        end
+        else
+          flagged_beats[e]++;
+      end
+    end
+    engine_ready_before <= s_axis_engine_ready;
+  end
+
+  function automatic bytes_t alert_payload(int count);
+    bytes_t words;
+    bytes_t data;
+    int start;
+    words = text("attack passwd /etc/ cmd.exe SELECT UNION abcabd split-me tail xyz AAAA # root GET / ");
+    start = $urandom_range(words.size() - 1);
+    while (data.size() < count)
+      data.push_back(words[(start + data.size()) % words.size()]);
+    return data;
+  endfunction
+
+  function automatic void queue_alert_packets(int count);
+    for (int n = 0; n < count; n++)
+      for (int e = 0; e < 4; e++)
+        send(tcp_packet(flow_of(e, 80), 0, 0, alert_payload($urandom_range(300, 50))));
+  endfunction
+
+  // every engine closed by its alerts, then beats of engine e against its flag, one at a time, until one
+  // finds no room and waits; the alert sink stays stopped for a while and then takes an alert in about one
+  // cycle in ten
+  task automatic beat_against_ready(int e);
+    int closed;
+    int waited;
+    int sent;
+    longint count_before;
+    longint flagged_before[4];
+    string taken;
+    alerts_held();
+    closed = 0;
+    waited = 0;
+    while (closed < 300) begin
+      wait_cycles(1);
+      closed = s_axis_engine_ready === 4'd0 && !s_axis_tvalid ? closed + 1 : 0;
+      if (++waited > 8000) begin
+        fail($sformatf("engine_ready %b: the engines were never all closed by their alerts", s_axis_engine_ready));
+        return;
+      end
+    end
+
+    // only engine e may be chosen, and only once each time
+    sent = 0;
+    while (sent < 4 && !held_against_ready) begin
+      if (current_packet[e] == null && packet_queue[e].size() == 0) begin
+        fail($sformatf("engine %0d has no beat to send", e));
+        return;
+      end
+      count_before = held_count;
+      for (int k = 0; k < 4; k++)
+        hold_engine[k] = k != e;
+      ignore_engine_ready = 1;
+      waited = 0;
+      while (held_count == count_before && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      for (int k = 0; k < 4; k++)
+        hold_engine[k] = 0;
+      if (held_count == count_before) begin
+        fail($sformatf("no beat of engine %0d was taken against engine_ready", e));
+        ignore_engine_ready = 0;
+        return;
+      end
+      sent++;
+      wait_cycles(60);
+    end
+
+    wait_cycles(140);
+    ready_mode = 1;
+    ready_percent = 10;
+    waited = 0;
+    while (held_against_ready && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (held_against_ready) begin
+      fail($sformatf("the beat of engine %0d sent against engine_ready never moved on", e));
+      return;
+    end
+    foreach (flagged_before[k]) flagged_before[k] = flagged_beats[k];
+    wait_cycles(1000);
+    taken = "";
+    for (int k = 0; k < 4; k++)
+      taken = {taken, $sformatf(" %0d", flagged_beats[k] - flagged_before[k])};
+    note($sformatf("CASE engine %0d, beats sent against engine_ready %0d, tready low %0d cycles after the last%s%s",
+                   e, sent, last_hold, ", then beats by flag per engine", taken));
+    if (flagged_beats[(e + 1) % 4] == flagged_before[(e + 1) % 4])
+      fail($sformatf("no beat of engine %0d was sent by its flag after the beat of engine %0d moved on", (e + 1) % 4,
+                     e));
+  endtask
+
+  task automatic test_against_ready();
+    tables = read_case("tests/cases/base.rules");
+    setup(tables);
+    registered_ready_mode = 1;
+    skid_check_on = 1;
+    queue_alert_packets(12);
+    beat_against_ready(2);
+    queue_alert_packets(6);
+    beat_against_ready(1);
+    skid_check_on = 0;
+    ready_mode = 0;
+    drain();
+    registered_ready_mode = 0;
+    if (longest_hold < 100)
+      fail($sformatf("no beat sent against engine_ready waited longer than %0d cycles", longest_hold));
+  endtask
+
+  // AXI4-Lite accesses against core resets at every phase of lite_clk. The core domain is in reset at most
+  // five clk cycles after rst_n falls, and the front end sees the reset from the first lite_clk edge after
+  // that until seven to eight clk cycles after rst_n rises, with awready, wready and arready low. The checks
+  // use these outer bounds, counted in clk edges after each change of rst_n.
+
+  localparam int RESPONSE_LIMIT = 16;
+  localparam int OFFER_LIMIT = 4;
+
+  bit phase_check_on = 0;
+  longint edges_since_fall = 1 << 30;
+  longint edges_since_rise = 1 << 30;
+  longint addresses_taken = 0;
+  longint data_taken = 0;
+  longint writes_taken = 0;
+  longint writes_answered = 0;
+  longint reads_taken = 0;
+  longint reads_answered = 0;
+  int response_wait = 0;
+  int offer_wait = 0;
+  bit bvalid_before = 0;
+  bit rvalid_before = 0;
+  int responses_in_reset = 0;
+  event access_taken;
+
+  always @(posedge clk) begin
+    edges_since_fall <= edges_since_fall + 1;
+    edges_since_rise <= edges_since_rise + 1;
+  end
+
+  function automatic bit front_end_in_core_reset(int first_edge);
+    return edges_since_fall >= first_edge && (rst_n !== 1'b1 || edges_since_rise <= 7);
+  endfunction
+
+  function automatic longint accesses_waiting();
+    return writes_taken - writes_answered + reads_taken - reads_answered;
+  endfunction
+
+  // handshakes, counted at each lite_clk edge
+  always @(posedge lite_clk) begin
+    bit taken;
+    if (phase_check_on && lite_rst_n === 1'b1) begin
+      if (s_axil_bvalid === 1'b1 && writes_answered >= writes_taken)
+        fail("bvalid with no write waiting for its response");
+      if (s_axil_rvalid === 1'b1 && reads_answered >= reads_taken)
+        fail("rvalid with no read waiting for its response");
+      if (s_axil_bvalid === 1'b1 && s_axil_bready)
+        writes_answered++;
+      if (s_axil_rvalid === 1'b1 && s_axil_rready)
+        reads_answered++;
+      taken = 0;
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        addresses_taken++;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        data_taken++;
+      if ((addresses_taken < data_taken ? addresses_taken : data_taken) > writes_taken) begin
+        writes_taken++;
+        taken = 1;
+      end
+      if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+        reads_taken++;
+        taken = 1;
+      end
+      if (taken)
+        -> access_taken;
+      if (accesses_waiting() > 1)
+        fail("more than one AXI4-Lite access taken and not answered");
+      response_wait = accesses_waiting() > 0 ? response_wait + 1 : 0;
+      if (response_wait == RESPONSE_LIMIT)
+        fail($sformatf("an AXI4-Lite access has had no response for %0d lite_clk cycles", RESPONSE_LIMIT));
+      offer_wait = (s_axil_awvalid || s_axil_arvalid) && !taken && accesses_waiting() == 0 && rst_n === 1'b1
+                   && edges_since_rise >= 8 ? offer_wait + 1 : 0;
+      if (offer_wait == OFFER_LIMIT)
+        fail($sformatf("an AXI4-Lite access offered after the core reset was not taken in %0d lite_clk cycles",
+                       OFFER_LIMIT));
+    end
+  end
+
+  // ready outputs and responses, just after each edge
+  always @(negedge clk) begin
+    if (phase_check_on && lite_rst_n === 1'b1) begin
+      if (front_end_in_core_reset(7) && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0))
+        fail($sformatf("AXI4-Lite ready %0d clk edges after rst_n fell and %0d after it rose", edges_since_fall,
+                       rst_n === 1'b1 ? edges_since_rise : 0));
+      if (lite_clk === 1'b1) begin
+        if (s_axil_bvalid === 1'b1 && !bvalid_before && front_end_in_core_reset(6)) begin
+          responses_in_reset++;
+          if (s_axil_bresp !== 2'(RESPONSE_SLVERR))
+            fail($sformatf("write answered %0d while the front end must see the core reset", s_axil_bresp));
+        end
+        if (s_axil_rvalid === 1'b1 && !rvalid_before && front_end_in_core_reset(6)) begin
+          responses_in_reset++;
+          if (s_axil_rresp !== 2'(RESPONSE_SLVERR) || s_axil_rdata !== 0)
+            fail($sformatf("read answered %0d with %h while the front end must see the core reset", s_axil_rresp,
+                           s_axil_rdata));
+        end
+        bvalid_before = s_axil_bvalid === 1'b1;
+        rvalid_before = s_axil_rvalid === 1'b1;
+      end
+    end
+  end
+
+  task automatic phased_core_reset(int low_cycles);
+    rst_n = 0;
+    edges_since_fall = 0;
+    core_reset_seen = 1;
+    core_reset_fall_cycle = cycle;
+    #(period_ns * low_cycles);
+    rst_n = 1;
+    edges_since_rise = 0;
+    core_reset_rise_cycle = cycle;
+    core_reset_released();
+  endtask
+
+  int phase_outcomes[2][2][2];
+
+  // one access and one core reset: rst_n falls at phase/8 + 1/16 clk periods after the tick at which the
+  // access is offered, or after the lite_clk edge at which it is taken
+  task automatic access_across_reset(bit waiting, bit write_access, int phase, int low_cycles);
+    bit [19:0] address;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] expected;
+    bit [31:0] data;
+    bit known;
+    int response;
+    string when;
+    when = $sformatf("rst_n low for %0d cycles from %0d/16 clk periods after the", low_cycles, 2 * phase + 1);
+    if (waiting)
+      when = {"waiting for the core side, ", when, " lite_clk edge that took it"};
+    else
+      when = {"offered, ", when, " tick that offered it"};
+    if (write_access)
+      when = {"write ", when};
+    else
+      when = {"read ", when};
+    address = write_access || phase % 3 != 0 ? engine_address(phase % 4, TABLE_CLASS, 8'hfe, 0) : ADDRESS_ID;
+    model.read(address, old_value, known);
+    value = $urandom();
+    lite_tick();
+    fork
+      if (write_access)
+        lite_write(address, value, response);
+      else
+        lite_read(address, data, response);
+      begin
+        if (waiting)
+          @(access_taken);
+        #(period_ns * (phase + 0.5) / 8.0);
+        if (waiting && accesses_waiting() != 1)
+          fail($sformatf("%s: the access was not waiting as rst_n fell", when));
+        if (!waiting && (accesses_waiting() != 0 || !s_axil_awvalid && !s_axil_arvalid))
+          fail($sformatf("%s: the access was not offered as rst_n fell", when));
+        phased_core_reset(low_cycles);
+      end
+    join
+
+    // the response
+    if (response != RESPONSE_OKAY && response != RESPONSE_SLVERR) begin
+      fail($sformatf("%s: answered %0d", when, response));
+      return;
+    end
+    phase_outcomes[waiting][write_access][response == RESPONSE_SLVERR]++;
+    if (!write_access) begin
+      model.read(address, expected, known);
+      if (response == RESPONSE_OKAY && data !== expected || response == RESPONSE_SLVERR && data !== 0)
+        fail($sformatf("%s: read answered %0d with %h, the row holds %h", when, response, data, expected));
+    end
+
+    // the first access after the reset, then bring-up as after every core reset
+    write_register(ADDRESS_CTRL, 1);
+    check_register(ADDRESS_CTRL);
+    load_comparators(tables);
+    write_register(engine_address(-1, TABLE_CONTROL, 0, 0), 0);
+    check_register(20'h100 + 8 * (phase % 8));
+    check_register(20'h180 + 4 * (phase % 8));
+
+    // a write answered OKAY has been done; one answered SLVERR may or may not have been
+    if (write_access) begin
+      read_register(address, data);
+      if (response == RESPONSE_OKAY && data !== value || data !== value && data !== old_value)
+        fail($sformatf("%s: answered %0d, and the row reads %h, written %h over %h", when, response, data, value,
+                       old_value));
+      if (data === value)
+        model.write(address, value);
+      check_register(address);
+    end
+  endtask
+
+  task automatic test_reset_phase();
+    string kind;
+    tables = read_case("tests/cases/base.rules");
+    load_comparators(tables);
+    for (int e = 0; e < 4; e++)
+      write_register(engine_address(e, TABLE_CLASS, 8'hfe, 0), $urandom());
+    write_register(engine_address(-1, TABLE_CONTROL, 0, 0), 0);
+    open_ingress();
+    phase_check_on = 1;
+
+    // sixteen phases, eight in each clk cycle of a lite_clk cycle, with a pulse of one cycle and a longer one
+    for (int waiting = 0; waiting < 2; waiting++)
+      for (int phase = 0; phase < 16; phase++) begin
+        access_across_reset(waiting, phase % 2 == 0, phase, 1);
+        access_across_reset(waiting, phase % 2 == 1, phase, 2 + phase % 7);
+      end
+    phase_check_on = 0;
+    for (int waiting = 0; waiting < 2; waiting++)
+      for (int write_access = 0; write_access < 2; write_access++) begin
+        kind = "reads";
+        if (write_access)
+          kind = "writes";
+        if (waiting)
+          kind = {kind, " waiting for the core side"};
+        else
+          kind = {kind, " offered"};
+        note($sformatf("CASE %s across a core reset: %0d answered OKAY, %0d SLVERR", kind,
+                       phase_outcomes[waiting][write_access][0], phase_outcomes[waiting][write_access][1]));
+      end
+    note($sformatf("CASE %0d responses given while the front end must have seen the core reset", responses_in_reset));
+  endtask
