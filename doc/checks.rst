@@ -8,7 +8,7 @@ The scripts are Python 3 with the standard library, Tcl for the timer and the la
 Inputs
 ------
 
-Every input is a make variable, so the checks run unchanged on whatever the layout names as final. By default the top is the one shipped, release 1.2's, which the ECO on release 1.1's routed top writes to ``build/rpe_top_eco1``, with the ECO's own chain list. The four-state check of the RTL reads the patched RTL of release 1.2 (``SHIPPED_TOP_RTL``).
+Every input is a make variable, so the checks run unchanged on whatever the layout names as final. By default they read the 800 MHz grade's partition and top as the layout flow builds them from ``rtl/``, and the four-state check of the RTL reads ``rtl/`` itself (``SHIPPED_TOP_RTL``).
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +16,13 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
    * - Variable
      - Default
    * - ``FINAL_ENGINE_NETLIST``, ``FINAL_TOP_NETLIST``
-     - ``build/rpe_engine/final/rpe_engine.v``, ``build/rpe_top_eco1/final/rpe_top.v``
+     - ``build/rpe_engine/final/rpe_engine.v``, ``build/rpe_top/final/rpe_top.v``
    * - ``FINAL_ENGINE_DEF``, ``FINAL_TOP_DEF``
-     - ``build/rpe_engine/final/rpe_engine.def``, ``build/rpe_top_eco1/final/rpe_top.def``
+     - ``build/rpe_engine/final/rpe_engine.def``, ``build/rpe_top/final/rpe_top.def``
    * - ``ENGINE_CHAINS``, ``TOP_CHAINS``
-     - the partition's ``scan_chains.tsv`` of its global placement, and the one that the ECO writes (``build/rpe_top_eco1/eco/scan_chains.tsv``)
+     - ``scan_chains.tsv`` of each level's global placement, ``build/rpe_engine/place_global/scan_chains.tsv`` and ``build/rpe_top/place_global/scan_chains.tsv``
    * - ``ENGINE_SPEF_SS``, ``ENGINE_SPEF_FF``, ``TOP_SPEF_SS``, ``TOP_SPEF_FF``
-     - ``LEVEL_slow.spef`` and ``LEVEL_fast.spef`` in the final folder of the partition and of the ECO's top
+     - ``LEVEL_slow.spef`` and ``LEVEL_fast.spef`` in the final folder of each level
    * - ``CHECK_ENGINE_LEF``
      - the partition's abstract, for the top's layout
    * - ``FLAT_SDC_FUNC``, ``FLAT_SDC_SHIFT``
@@ -30,7 +30,7 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
    * - ``UTILIZATION_MAX``, ``LEVEL_SKEW_MAX``, ``MEETING_MAX``, ``SLVT_MAX``
      - 70%, 30 ps, 10 ps, 25%
 
-``make checks-900`` runs the same checks on the 900 MHz grade's shipped top and partition: it sets these variables to the grade's final netlists, DEF, SPEF, chain lists (the top's from its global placement, since no ECO adds flops in the grade), the grade's partition abstract and the grade's constraints, and writes to ``build/checks_900``.
+``make checks-900`` runs the same checks on the 900 MHz grade's top and partition: it sets these variables to the grade's final netlists, DEF, SPEF and chain lists, the grade's partition abstract and the grade's constraints, and writes to ``build/checks_900``.
 
 A chain list has one line per scan flop with the columns ``chain`` (its ``scan_in`` port), ``clock``, ``position`` (0 at the scan input), ``instance`` and, where the layout writes it, ``scan_out``. A chain without that column leaves on the ``scan_out`` of its own index.
 

@@ -87,9 +87,9 @@ The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since
 Resets
 ------
 
-``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Both are active low and asynchronous at the pins, and the chip can assert and release them at any time. Each passes a two-flop synchronizer in its own domain, which asserts the reset as soon as the pin falls. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises (interface specification, Resets). A low pulse of one clock cycle is enough. The clocks must run while a reset is held, because all other registers reset synchronously.
+``rst_n`` resets the core domain and ``lite_rst_n`` the AXI4-Lite front end. Both are active low and asynchronous at the pins, and the chip can assert and release them at any time. Each passes a two-flop synchronizer in its own domain, which asserts the reset as soon as the pin falls. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises. The AXI4-Lite front end sees a core reset three ``clk`` cycles longer, until seven to eight cycles after ``rst_n`` rises, and takes no access in that time (interface specification, Resets). A low pulse of one clock cycle is enough. The clocks must run while a reset is held, because all other registers reset synchronously.
 
-Either reset may be used alone. A core reset leaves the AXI4-Lite front end, the pass-through and the memories as they are. An AXI4-Lite reset leaves the core domain and its traffic running. The memories are never cleared, so their content is random after power-up and is kept through every reset. No port takes a transfer while the logic behind it is in reset:
+Either reset may be used alone. A core reset leaves the AXI4-Lite front end, the pass-through, the memories and the staged words of the table windows as they are. An AXI4-Lite reset leaves the core domain and its traffic running. The memories are never cleared, so their content is random after power-up and is kept through every reset. No port takes a transfer while the logic behind it is in reset:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Software bring-up
 Ingress stays closed after a core reset until ``CTRL.enable`` is set. After power-up, software brings the block up in this order:
 
 1. Release both resets, with all three clocks running. An access is taken once both domains are out of reset.
-2. Read ``ID`` and ``SIZE``, which gives ``GROUPS``, and ``REVISION``, which reads 1 from release 1.2 and 0 on release 1.1.
+2. Read ``ID`` and ``SIZE``, which gives ``GROUPS``, and ``REVISION``, which reads 1 on this block and 0 on release 1.1.
 3. Write the prefix and range comparators.
 4. Write every row of the header rule tables of each zone that traffic can carry, with unused rules all zero so that their valid bit is clear.
 5. Write the engine tables through the broadcast window: the byte-class map, the transition banks of groups 0 to ``GROUPS`` - 1, the accept table and the rule table. Every row is written, with unused accept pairs and rules marked invalid.
@@ -169,7 +169,7 @@ Scan
 
 The block has 21 chains, each within one clock domain. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Capture takes ``scan_en`` low with ``scan_mode`` held high. Only the ``func`` and ``shift`` modes are timed.
 
-The chains were read from the partition's stitched chain list of release 1.1 and from the chain list that the ECO of release 1.2 writes for the top (``scan_chains.tsv``), as the scan-shift check shifted them through the final netlists. The ECO added two flops to each of the top's ``clk`` chains.
+Each level's chains are stitched by location in its global placement, and the chain list of that stage (``scan_chains.tsv``), handed off with the level, gives their flops in order. The lengths below are those that the scan-shift check shifted through the final netlists of runs M1 and M2.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ The chains were read from the partition's stitched chain list of release 1.1 and
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - the top's core registers
-     - 3,618
+     - 3,626
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - the top's core registers
-     - 3,618
+     - 3,627
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
@@ -207,7 +207,7 @@ The chains were read from the partition's stitched chain list of release 1.1 and
      - the pass-through
      - 544
 
-All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, 3,618 flops each, set that figure: 3,618 cycles, or 36.18 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,236 ``clk`` flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.18 us a pattern.
+All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, of 3,626 and 3,627 flops, set that figure: 3,627 cycles, or 36.27 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,253 ``clk`` scan flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.27 us a pattern.
 
 Power
 -----
@@ -230,7 +230,7 @@ The timing models, one for each of the SS, TT and FF corners, were each written 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level in a folder of its own, ``build/handoff/rpe_top`` and ``build/handoff/rpe_engine``. The top's views are those of release 1.2, the ECO on release 1.1's routed top, with its own chain list, its resynthesized netlist and its own timing views. The partition's views are release 1.1's and do not change.
+``make handoff`` collects the views of each level in a folder of its own, ``build/handoff/rpe_top`` and ``build/handoff/rpe_engine``. The top's views come from its layout of ``rtl/`` by the layout flow (``build/rpe_top``), with the chain list of its global placement. The partition's views are release 1.1's and do not change.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ The grade's top aims each partition's clock pin the SS mean ahead of its own reg
 Scan chains of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins and clocks as release 1.2 (Scan). Because both levels are placed afresh, the chains are stitched again by location, and the grade's chain lists, not release 1.2's, give the flop order. The top's chains are stitched by its placement, since no ECO adds flops to them in this grade.
+The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins and clocks as the 800 MHz grade (Scan). Both levels of the grade are placed on their own, so their chains are stitched by location in them, and the grade's chain lists, not the 800 MHz grade's, give the flop order.
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +405,11 @@ The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins a
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - the top's core registers
-     - 3,618 (run G8)
+     - 3,626 (run M2)
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - the top's core registers
-     - 3,618 (run G8)
+     - 3,627 (run M2)
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
@@ -426,7 +426,7 @@ The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins a
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` puts the grade's views in a folder of their own, ``build/handoff_900/rpe_top`` and ``build/handoff_900/rpe_engine``, beside those of the 800 MHz grade. ``build/handoff_900/MANIFEST.txt`` lists them as the 800 MHz manifest does, and its first line names the commit and release 1.3. The constraints are written afresh from the grade's final layouts and timed again as shipped, as Hand-off constraints describes.
+``make handoff`` puts the grade's views in a folder of their own, ``build/handoff_900/rpe_top`` and ``build/handoff_900/rpe_engine``, beside those of the 800 MHz grade. ``build/handoff_900/MANIFEST.txt`` lists them as the 800 MHz manifest does, and its first line names the commit, the release and the grade. The constraints are written afresh from the grade's final layouts and timed again as shipped, as Hand-off constraints describes.
 
 .. list-table::
    :header-rows: 1

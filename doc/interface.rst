@@ -186,7 +186,7 @@ A packet is a run of beats from the first beat after a ``tlast`` to the next ``t
 
 ``tuser`` is read on the first beat of a packet. ``flow[1:0]`` selects the engine and must be the same on every beat of the packet, ``flow[9:2]`` is the flow within that engine, ``zone`` selects the header rule table, and ``flow_start`` marks the first packet of a flow. ``packet_start`` must be set on the first beat of every packet and clear on every other beat. Ingress reads it only to end the discard after a core reset.
 
-Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and its skid register can take a beat. ``s_axis_engine_ready[e]`` allows a response latency of one cycle. A beat for engine e transferred at a rising edge moves on without waiting when bit e was high in the cycle before that edge or in the cycle before that one. An upstream that sends engine e's beats only while bit e is high, as it sees the bit directly or through one register, therefore never blocks one engine behind another, even when it sends several beats of one engine back to back. Ingress keeps room for the two beats per engine that can arrive after it lowers a bit. A beat sent for an engine whose bit was low in both cycles is still taken if ``tready`` is high, and then holds the skid register until that engine has room.
+Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and its skid register can take a beat. ``s_axis_engine_ready[e]`` allows a response latency of one cycle. A beat for engine e transferred at a rising edge moves on without waiting when bit e was high in the cycle before that edge or in the cycle before that one. An upstream that sends engine e's beats only while bit e is high, as it sees the bit directly or through one register, therefore never blocks one engine behind another, even when it sends several beats of one engine back to back. Ingress keeps room for the two beats per engine that can arrive after it lowers a bit. A beat sent for an engine whose bit was low in both cycles is still taken if ``tready`` is high, and then holds the skid register until that engine has room, so ``tready`` is low from the cycle after the beat is taken until it has moved on, and no other beat is taken behind it.
 
 Ingress is closed (``tready`` and ``engine_ready`` low) during a core reset and until software sets ``CTRL.enable``.
 
@@ -223,7 +223,7 @@ A packet is IPv4 when the version nibble of byte 0 is 4 and the IHL is 5 or more
      - none
      - byte 0
 
-A packet that ends before the end of its IPv4 header is matched as not IPv4 and has no payload. A packet that ends inside its TCP or UDP header has protocol and addresses but no ports or flags, and no payload. A packet that ends inside its ICMP header has no payload. The IPv4 total length, checksum and fragment fields are not read.
+A packet that ends before the end of its IPv4 header is matched as not IPv4 and has no payload. A packet that ends inside its TCP header (4 x data offset bytes, options included) or its UDP header has protocol and addresses but no ports or flags, and no payload. A packet that ends inside its ICMP header has no payload. The IPv4 total length, checksum and fragment fields are not read.
 
 Every packet reaches its engine, including one with no payload, and every packet gets exactly one header decision.
 
@@ -302,7 +302,7 @@ Each engine has ``GROUPS`` pattern groups (8 in this release). Each group is a D
 
 Byte-class map, 256 x 32, row = byte value: bits ``4g+3:4g`` are the byte's class in group g.
 
-Transition bank of group g, 256 x 64, row = ``{state[6:0], class[3]}``: bits ``8k+7:8k`` are the entry for ``class[2:0] = k``. An entry is ``{accept, next[6:0]}``. State 0 is the start state. When an entry with ``accept`` set is taken, the accept table is read at ``{g[2:0], next[4:0]}``, so accepting states are numbered 96 to 127.
+Transition bank of group g, 256 x 64, row = ``{state[6:0], class[3]}``: bits ``8k+7:8k`` are the entry for ``class[2:0] = k``. An entry is ``{accept, next[6:0]}``, and its ``accept`` bit alone makes the step that takes it an accept. State 0 is the start state. When an entry with ``accept`` set is taken, the accept table is read at ``{g[2:0], next[4:0]}``, so tables number accepting states 96 to 127.
 
 Accept table, 256 x 64: four pairs, pair p in bits ``16p+15:16p``, as ``{valid, 1'b0, content_bit[5:0], rule[7:0]}``.
 
@@ -357,7 +357,7 @@ Alerts of one engine leave in the order they fire. Header-only alerts leave in a
 Registers
 ---------
 
-Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads of unlisted addresses and of write-only registers return zero, and writes to unlisted addresses and read-only registers are ignored. Every access that is not aborted by a core reset gets OKAY.
+Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads of unlisted addresses and of write-only registers return zero, and writes to unlisted addresses and read-only registers are ignored. Bits outside the listed fields read zero and ignore writes. Every access that is not aborted by a core reset gets OKAY.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -366,7 +366,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - Content
    * - ``0x00000`` to ``0x0FFFF``
      - control, status, counters, comparators
-   * - ``0x10000`` to ``0x1FFFF``
+   * - ``0x10000`` to ``0x11FFF``
      - header rule tables
    * - ``0x20000`` to ``0x2FFFF``
      - engine tables, broadcast: writes go to all four engines, reads return engine 0
@@ -400,7 +400,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``STATUS``
      - RO
      - 
-     - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: nothing of engine e is in the block, that is no beat or header of it waits in ingress, the parser, steering or the header matcher, every header vector has been released after its packet's combine and context save, and no alert of it waits in the alert merge
+     - bits 3:0 ``discard``: engine still discarding after a core reset; bits 7:4 ``idle``: nothing of engine e is in the block, that is no beat or header of it waits in ingress, the parser, steering or the header matcher, every header vector has been released after its packet's combine and context save, and every alert of it, header-only alerts included, has been taken on ``m_axis``
    * - ``0x014``
      - ``REVISION``
      - RO
@@ -430,7 +430,7 @@ Registers are 32 bits wide and word aligned. Address bits 1:0 are ignored. Reads
      - ``SNAP_PACKETS``
      - RO
      - 0
-     - packets taken at ingress for the engines not skipped, discarded ones aside
+     - packets whose first beat ingress has taken, for the engines not skipped, discarded ones aside
    * - ``0x034``
      - ``SNAP_ALERTS``
      - RO
@@ -499,12 +499,12 @@ Engine tables: offset ``{table[3:0], row[7:0], word[1:0], 2'b00}`` within the en
      - 1
      - a write clears the row-valid vector (context clear); a read returns bit 0 ``tag_error`` (sticky until core reset)
 
-Other addresses of table 12, and tables 13 to 15, read zero and ignore writes. Staged words are kept per engine, so a broadcast row must not be interleaved with a row written to one engine.
+Other addresses of table 12, tables 13 to 15, and words past the last word of a row read zero and ignore writes. Staged words are kept per engine, so a broadcast row must not be interleaved with a row written to one engine.
 
 AXI4-Lite transactions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The slave takes one transaction at a time. A write is taken when both its address and its data have arrived, and is answered on ``b`` once it has been done. A read is answered on ``r``. When a write and a read are both waiting, the write goes first. Accesses are done in the order they are taken.
+The slave takes one transaction at a time. A write is taken when both its address and its data have arrived, and is answered on ``b`` once it has been done. A read is answered on ``r``. When a write and a read are both waiting, the write goes first. A write whose data has not arrived does not hold back a read. Accesses are done in the order they are taken.
 
 Where requests meet
 -------------------
@@ -545,7 +545,7 @@ Where requests meet
    * - an AXI4-Lite access in the first cycle after a reset ends
      - the slave takes it once both domains are out of reset, and answers it normally
    * - a core reset during an AXI4-Lite access
-     - an access taken before or in the cycle the reset reaches the front end is answered with SLVERR and a read returns zero; a write may or may not have been done, and a table row written before the reset keeps its new content; the slave takes no new access until the core reset ends
+     - an access taken before or in the cycle the reset reaches the front end is answered with SLVERR and a read returns zero; a write may or may not have been done, and a table row written before the reset keeps its new content; the slave takes no new access until it no longer sees the core reset (Resets)
    * - an AXI4-Lite reset during an access
      - the access is dropped without a response; a write that has reached the core side is still done; a new access is taken once the core side has finished the old one
 
@@ -559,16 +559,16 @@ Resets
      - What it resets
      - What it leaves
    * - ``rst_n`` alone
-     - every ``clk`` register: ingress (closed, then discarding each engine's beats until one with ``packet_start``), parser, steering, header matcher, alert merge, control and comparator registers, counters, and the engines with their row-valid vectors, masks and queues
-     - the AXI4-Lite front end, the pass-through, and the content of every memory
+     - the ``clk`` registers: ingress (closed, then discarding each engine's beats until one with ``packet_start``), parser, steering, header matcher, alert merge, control and comparator registers, counters, and the engines with their row-valid vectors, masks and queues
+     - the AXI4-Lite front end, the pass-through, the content of every memory, and the staged words of the table windows
    * - ``lite_rst_n`` alone
      - the AXI4-Lite front end
      - every ``clk`` register and every memory
    * - both
      - all of the above
-     - the pass-through and the memories
+     - the pass-through, the memories and the staged words of the table windows
 
-Each reset is asynchronous at its pin and is synchronized with two flops in its own domain. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and, through a copy of the same delay, to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises. No port takes a transfer while the logic behind it is in reset: ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_axis_tvalid`` are low during a core reset, and ``awready``, ``wready`` and ``arready`` are low while either domain is in reset. The memories are not cleared, so after power-up software loads every table before it sets ``CTRL.enable``.
+Each reset is asynchronous at its pin and is synchronized with two flops in its own domain. The AXI4-Lite front end is in reset from at most three ``lite_clk`` cycles after ``lite_rst_n`` falls until two to three cycles after it rises. The core reset passes two more flops on its way to the engines and, through a copy of the same delay, to the top's units, so the core domain is in reset from at most five ``clk`` cycles after ``rst_n`` falls until four to five cycles after it rises. The AXI4-Lite front end takes the core reset from the registers that reset the top's units, never from the synchronizer itself, and holds it three ``clk`` cycles longer, so it sees the core reset from the first ``lite_clk`` edge after the top's units enter it until seven to eight ``clk`` cycles after ``rst_n`` rises. No port takes a transfer while the logic behind it is in reset: ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_axis_tvalid`` are low during a core reset, and ``awready``, ``wready`` and ``arready`` are low while the front end is in reset or sees a core reset. The memories are not cleared, so after power-up software loads every table before it sets ``CTRL.enable``.
 
 Pass-through
 ------------

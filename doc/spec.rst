@@ -555,7 +555,7 @@ Every register is a scan flop, each chain holds registers of one clock domain on
 Release 1.2: counting by engine
 -------------------------------
 
-Release 1.1 is signed off at both levels. Software places flows on engines through ``flow[1:0]``, but the counters gave only block totals, so it could not see how the load divides. Release 1.2 lets ``BYTES``, ``PACKETS`` and ``ALERTS`` leave out any subset of engines, and reports a revision.
+Software places flows on engines through ``flow[1:0]``, but the counters of release 1.1 gave only block totals, so it could not see how the load divides. Release 1.2 lets ``BYTES``, ``PACKETS`` and ``ALERTS`` leave out any subset of engines, and reports a revision.
 
 .. list-table::
    :header-rows: 1
@@ -580,50 +580,12 @@ The registers and the ordering of a ``CTRL`` write against traffic are stated in
 
 In the RTL the skip bits sit beside ``enable`` in the configuration unit, and each count is gated where its event is registered: the byte sum of the four engines leaves out the skipped engines' bytes, ingress registers ``packet_taken`` only for a packet whose engine is not skipped, and the alert merge registers ``alert_sent`` only for an alert whose bits 17:16 name an engine that is not skipped. The counters themselves and their adders are unchanged.
 
-The change is made as a functional ECO on release 1.1's routed top. The partition, its views and its sign-off do not change. ``rtl/``, ``tb/``, ``model/``, the constraints and the flow scripts of release 1.1 stay as they are, so make still rebuilds the release 1.1 database. The RTL, model and bench changes are patches in ``eco/eco1/``, which make applies to a copy under the build folder.
-
-How the ECO is made
-~~~~~~~~~~~~~~~~~~~
-
-No tool computes a functional patch, so the ECO copies logic from the patched RTL synthesized as the top was. ``eco/eco1/registers.txt`` names the registers whose next state the patch changes or adds: the four skip flops, the byte sum, ``packet_taken``, ``alert_sent`` and bits 0 and 7:4 of the read word. A register left out would fail the equivalence of the ECO's netlist with the resynthesized one. For each named register the patch script takes the fan-in cone of its D input from the resynthesized netlist. A net of the cone whose structure (cells and their inputs, down to registers and ports, with buffers passed through) equals a net of the database is taken from the database. Every other gate of the cone is copied. The start's cells that fed the old cones and are read by nothing else are then removed. The structure is compared with the database itself and not with release 1.1's synthesized netlist, because the repairs of release 1.1 rewired some synthesized gates whose names survive.
-
-The ECO stage then works on release 1.1's final database of the top:
-
-1. It times both modes at SS and FF on release 1.1's extracted parasitics.
-2. It applies the edits. The new registers are scan flops, clocked from the clock leaf of ``enable``, and every new cell is placed at the mean of the cells it joins.
-3. The four new flops are split over the top's two ``clk`` chains, two each, ahead of the chain flop nearest to them, so that both chains stay at the same length. The stage writes its own chain list, which the scan-shift check, the floorplan check and the hand-off read.
-4. Every start cell is locked in place, and every start cell and net is held, but the nets that the edits touched. Setup and hold are repaired in both modes on those nets alone, hold with the start's 6 ps margin.
-5. The nets on new or changed cells are routed again incrementally. Fill is put back, and the final stage of the top extracts, times again and writes the netlist, SPEF, DEF, LEF and timing views. The layout is merged into GDS as for release 1.1.
-
-Cell counts and targets
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The patched read word binds the count. Resynthesis restructured the read multiplexer of bits 0 and 7:4, so few of its nets match the start's and most of those cones are copied whole, some 200 of the copied cells. A patch written by hand as the old word ORed with the new fields would be smaller, but it would not be the synthesized logic, and it was not attempted. The patch script's count, taken before the first ECO run, set the bars of the ECO's sign-off configuration:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Patch count
-     - Bar
-   * - cells added
-     - 241 logic cells and 4 flops copied, 47 start cells reused (first count); 247 and 4 copied, 42 reused once the structure was compared with the database
-     - at most 300, leaving 49 for repair buffers
-   * - cells removed
-     - 296 start cells in the old cones, removed where nothing else reads them
-     - at most 296
-   * - cells moved
-     - none
-     - 0
-
-The ECO's final netlist is compared with the patched RTL by the sign-off's rtl check. The equivalence tool's own proof of the same comparison (``make eq-eco1``) runs in two steps: release 1.1's synthesized netlist carrying the same patch against the patched RTL, then the final netlist against that netlist, both guided by the stages of release 1.1's synthesis, from which the final netlist's gates come. Each step proves that the candidate, from any power-up state, behaves as the golden does from some power-up state, in mission mode (``scan_en`` and ``scan_mode`` at 0), so together they prove the final netlist against the patched RTL. Both steps were proved in release 1.3's run V4. A direct job, guided by the patched RTL's own synthesis, had ended without a verdict in four jobs of release 1.2 and two more of release 1.3 (run record of release 1.3). The sign-off's equivalence check compares it, register by register, with release 1.1's synthesized netlist carrying the same patch, which the patch script writes. Against the resynthesized netlist that check left 20 registers unpaired (``address[5:2]``, ``cfg_wdata[3:0]`` and others of the configuration unit) and failed on what they feed (run record of the ECO).
-
-Pins and outline of the start are held by the sign-off's frozen check. Because the patch removes gates of the start, placement is held by the bar on moved cells rather than by the frozen placement. The cells removed are named in the run record of the ECO.
+Release 1.2 was made as a functional ECO on release 1.1's routed top, with its RTL, model and bench changes as patches in ``eco/eco1/`` and a sign-off configuration of its own (``rpe_top_eco1``). These changes are now part of ``rtl/``, ``tb/`` and ``model/``, and the top is laid out from them by the normal flow (Release 1.4). The ECO's patches, its stage (``flow/eco1.mk``, ``flow/top/eco1.tcl`` and ``flow/top/eco1_patch.py``), its configuration and its equivalence job stay in the tree but are no longer built, run or checked. They run at commit a911cac, whose specification describes how the ECO is made, and the run record of the ECO gives its cell counts.
 
 Release 1.3: the 900 MHz grade
 ------------------------------
 
-Release 1.3 adds a 900 MHz speed grade beside the 800 MHz grade of releases 1.1 and 1.2. It has release 1.2's function, pins, outline, macros, floorplan, power grid, cell list, modes and scan chains, and is built afresh from synthesis to GDS with ``clk`` at 1.111 ns. The 800 MHz grade stays as it is.
+Release 1.3 adds a 900 MHz speed grade beside the 800 MHz grade. It has the 800 MHz grade's function, pins, outline, macros, floorplan, power grid, cell list, modes and scan chains, and is built from synthesis to GDS with ``clk`` at 1.111 ns.
 
 At 900 MHz a block scans 28.8 Gb/s and gives 56.25 million header decisions a second, and four blocks scan 115.2 Gb/s. The rate goals are counted in cycles and do not change.
 
@@ -643,9 +605,9 @@ At 900 MHz a block scans 28.8 Gb/s and gives 56.25 million header decisions a se
      - ``signoff/rpe_top_900.toml``
      - ``build/rpe_top_900/``
 
-The grade has no RTL of its own. The partition is synthesized from ``rtl/`` and the top from release 1.2's patched copy (``rtl/`` with ``eco/eco1/rtl.patch``), so the read multiplexer that release 1.2's ECO copied into the routed top is synthesized here as ordinary logic. The top's configuration runs release 1.2's bench and model, and the partition's runs release 1.1's bench around it, as the 800 MHz partition's does, both with ``+period_ns=1.111``. The grade runs release 1.1's flow scripts, floorplan, power grid and cell-list script, and make passes them the grade's constraints by mode and its build folders. The sign-off configurations and the design descriptions (``designs/rpe_engine_900.json`` and ``designs/rpe_top_900.json``) are the grade's too.
+The grade has no RTL of its own. Both levels are synthesized from ``rtl/``, and both configurations run the bench and model of ``tb/`` and ``model/``, as the 800 MHz grade's do, with ``+period_ns=1.111``. The grade runs the 800 MHz grade's flow scripts, floorplan, power grid and cell-list script, and make passes them the grade's constraints by mode and its build folders. The sign-off configurations and the design descriptions (``designs/rpe_engine_900.json`` and ``designs/rpe_top_900.json``) are the grade's too.
 
-The grade differs from release 1.1's layout in three points, each found in a run of the grade (run record of the grade's closure). The partition is placed at a density of 0.52 against 0.45. At 0.45, timing-driven placement at 1.111 ns drew flow-context and combiner cells into the loop channel of groups 2 and 3, and global routing failed where that channel opens onto the band. At 0.52 each loop channel holds only the logic of its two groups. The partition gets an ECO stage of its own after route repair, which repairs hold at FF with the 6 ps margin and repairs slew on the nets that ``scan_mode`` and ``scan_en`` hold constant, which the other repairs pass by. The top's global routing stage puts a buffer back at a port whose buffer the setup repair has replaced by a pair of inverters. The ECO stage is a script of the grade alone, but the last two points needed changes to scripts that release 1.1 shares (the partition's final stage, the top's global routing stage and its port procedures). Release 1.1's partition and top were built again from the changed scripts. Their final databases, DEF, netlists and SPEF, and the ECO's that follow from them, are byte for byte those of release run V3.
+The grade differs from the 800 MHz grade's layout in three points, each found in a run of the grade (run record of the grade's closure). The partition is placed at a density of 0.52 against 0.45. At 0.45, timing-driven placement at 1.111 ns drew flow-context and combiner cells into the loop channel of groups 2 and 3, and global routing failed where that channel opens onto the band. At 0.52 each loop channel holds only the logic of its two groups. The partition gets an ECO stage of its own after route repair, which repairs hold at FF with the 6 ps margin and repairs slew on the nets that ``scan_mode`` and ``scan_en`` hold constant, which the other repairs pass by. The top's global routing stage puts a buffer back at a port whose buffer the setup repair has replaced by a pair of inverters. The ECO stage is a script of the grade alone, but the last two points needed changes to scripts that the 800 MHz grade shares (the partition's final stage, the top's global routing stage and its port procedures). The 800 MHz partition built from the changed scripts is byte for byte that of release run V3.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -736,7 +698,7 @@ The top's clock tree stage aims each partition's clock branch at the mean insert
 Results
 ~~~~~~~
 
-The figures come from the sign-off of both configurations and from the project's own checks on the grade. Release run V4, ``make signoff`` from a clean checkout with an empty build folder, built the grade again and found every one of them (run record of release 1.3). Setup slack is the worst at SS and hold slack the worst at FF, over both modes. The top's setup slack by clock is read from the sign-off's own path table, by the clock that captures each endpoint. The partition has only ``clk``.
+The figures of release 1.3 come from the sign-off of both configurations and from the project's own checks on the grade. Release run V4, ``make signoff`` from a clean checkout with an empty build folder, built the grade again and found every one of them (run record of release 1.3). Setup slack is the worst at SS and hold slack the worst at FF, over both modes. The top's setup slack by clock is read from the sign-off's own path table, by the clock that captures each endpoint. The partition has only ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -802,6 +764,18 @@ The figures come from the sign-off of both configurations and from the project's
      - 0
      - 0
 
+Release 1.4
+-----------
+
+Both grades' tops are laid out afresh from ``rtl/`` by the normal flow, the 800 MHz top as ``rpe_top`` in ``build/rpe_top`` and the 900 MHz top as ``rpe_top_900``. ``rtl/`` holds release 1.2's function with four mends of the top:
+
+- ``STATUS.idle`` of an engine stays low until its last header-only alert has been taken on ``m_axis`` (interface specification, Registers, ``STATUS``).
+- A beat taken for an engine whose bit of ``s_axis_engine_ready`` was low in both cycles before its edge holds the skid register, so ``s_axis_tready`` is low until it has moved on and no beat is taken behind it (interface specification, Ingress).
+- ``STATUS.idle`` of an engine stays low while the parser holds part of a header of that engine (interface specification, Registers, ``STATUS``).
+- The AXI4-Lite front end takes the core reset from the registers that reset the top's units, not from the core reset synchronizer, and holds it three ``clk`` cycles longer, so that all its registers see the reset at the same ``lite_clk`` edge (interface specification, Resets).
+
+The partitions are unchanged, and ``REVISION`` reads 1, as in release 1.2. The results of its runs are in the run record of release 1.4.
+
 Verification
 ------------
 
@@ -815,15 +789,15 @@ This specification and a SystemVerilog reference model come before the RTL. The 
    * - ``+test=workload``
      - Four interleaved flows, one per engine, without pause. 1,500-byte and mixed packets with zero runs and repeated strings in the payload, then a 64-byte phase. Gives both rate figures and the activity for power.
    * - ``+test=core_reset``
-     - A core reset alone in mid-packet during traffic, with an AXI4-Lite access and an ingress beat in the first cycle after it ends. The discard until each engine's next ``packet_start``, and the first whole packet of each engine after power-up and after a reset between packets, which must be inspected.
+     - A core reset alone in mid-packet during traffic, with an AXI4-Lite access and an ingress beat in the first cycle after it ends. The discard until each engine's next ``packet_start``, and the first whole packet of each engine after power-up and after a reset between packets, which must be inspected. Then register accesses, offered and waiting for the core side, against core resets that fall at 16 points of a ``lite_clk`` cycle, with one-cycle and longer pulses.
    * - ``+test=lite_reset``
      - An AXI4-Lite reset alone in mid-transaction while traffic runs, with an access in the first cycle after it ends. A core reset while an AXI4-Lite access is in flight.
    * - ``+test=table_load``
      - Loads and read-back of every table during traffic. A DFA reload followed by the context clear.
    * - ``+test=flow_context``
-     - Flows A, A and A, B, A (B with 1 and 4 bytes), with a string split across A's packets and a rule that needs content from both. SYN-only ``flow_start``. Traffic on rows never saved since reset.
+     - Flows A, A and A, B, A (B with 1 and 4 bytes), with a string split across A's packets and a rule that needs content from both. SYN-only ``flow_start``. Traffic on rows never saved since reset. Then ``STATUS.idle`` read while header-only alerts wait behind ``m_axis_tready`` low and while packets pause in and after their header.
    * - ``+test=backpressure``
-     - ``m_axis_tready`` low for long stretches with 64-byte packets. One engine held back while the others keep their rate.
+     - ``m_axis_tready`` low for long stretches with 64-byte packets. One engine held back while the others keep their rate. Then beats sent against a low ``s_axis_engine_ready`` bit, which must stop ``s_axis_tready`` until they move on, among beats sent by the registered bits, which must never wait.
    * - ``+test=protocols``
      - ICMP, other IPv4 and non-IPv4 packets, IHL 5 and 15, TCP data offset 5 and 15, an early ``tlast`` in each header, and rules that name or omit ports and flags.
    * - ``+test=accept_burst``
@@ -832,8 +806,8 @@ This specification and a SystemVerilog reference model come before the RTL. The 
      - ``pt_clk`` asynchronous to ``clk``, and a latency of two ``pt_clk`` cycles on random data.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random tables, rules and traffic against the reference model.
-   * - ``+test=count_skip`` (release 1.2)
-     - Each engine and subsets of engines skipped on four-engine traffic, content and header-only alerts, packets without payload and discarded beats, exact counts at quiet points, ``CTRL`` written in mid-packet against the bounds of the interface specification, ``SNAPSHOT`` beside a ``CTRL`` write, each reset alone, and then every register of release 1.1 read with ``skip`` at 0. It is part of the patched bench in ``eco/eco1/``.
+   * - ``+test=count_skip``
+     - Each engine and subsets of engines skipped on four-engine traffic, content and header-only alerts, packets without payload and discarded beats, exact counts at quiet points, ``CTRL`` written in mid-packet against the bounds of the interface specification, ``SNAPSHOT`` beside a ``CTRL`` write, each reset alone, and then every register of release 1.1 read with ``skip`` at 0.
 
 The workload run prints two figures, ``FIGURE scan_bytes_per_cycle X`` and ``FIGURE decision_cycles Y``, which sign-off reads as the goals ``bench_scan_bytes_per_cycle`` and ``bench_decision_cycles``.
 
