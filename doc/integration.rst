@@ -118,7 +118,7 @@ After either reset the first access is taken once both domains are out of reset.
 Ingress
 -------
 
-Each packet names its flow and zone in ``tuser`` on its first beat, and ``flow[1:0]`` selects its engine for all beats of the packet. Beats for different engines may interleave beat by beat. The beats of one engine must belong to one packet until its ``tlast``. A single flow is scanned at one byte per cycle, so the upstream reaches the full rate only when its flows spread over the four values of ``flow[1:0]``.
+Each packet names its flow and zone in ``tuser`` on its first beat, and ``flow[1:0]`` selects its engine for all beats of the packet. Beats for different engines may interleave beat by beat. The beats of one engine must belong to one packet until its ``tlast``. A single flow is scanned at one byte per cycle across packet boundaries when the upstream reads ``s_axis_engine_ready`` through one register. Read directly, one flow of 64-byte TCP packets with 24 payload bytes runs at 0.857 byte per cycle (28 cycles a packet instead of 24), and a packet without payload takes 5 cycles of its engine instead of 1 (interface specification, Where requests meet). The upstream reaches the full rate of 4 bytes per cycle only when its flows spread over the four values of ``flow[1:0]``, and then with either reading.
 
 The first beat of every packet has ``packet_start`` set in ``tuser``, and no other beat has it.
 

@@ -529,7 +529,7 @@ Where requests meet
    * - several groups accepting on one byte, one accepting state repeated
      - accepts are taken in ascending group order; a repeated accept of the same packet is dropped; the byte rate holds while the accepts of a packet need fewer rule-table reads than it has payload bytes
    * - packet boundaries at the full byte rate
-     - an engine scans a byte in every cycle across packet boundaries when the packet's first word reaches the engine at least 6 cycles before its first byte is due; a packet without payload takes one cycle of the byte stream; in flows A, B, A with B shorter than 3 bytes, A's second packet waits up to 3 cycles for A's first packet's final states
+     - an engine scans a byte in every cycle across packet boundaries when the packet's first word reaches the engine at least 6 cycles before its first byte is due, and a packet without payload takes one cycle of the byte stream; at the ports an upstream that reads ``s_axis_engine_ready`` through one register meets this, so one flow of 64-byte TCP packets with 24 payload bytes takes 24 cycles a packet (1.000 byte per cycle), and one flow of 200-byte payloads each followed by a packet without payload takes 201 cycles a pair (0.995 byte per cycle); an upstream that reads the bits directly gets 28 cycles a packet (0.857 byte per cycle) and 205 cycles a pair (0.976 byte per cycle), the packet without payload taking 5 cycles; four flows of 80-byte payloads, one per engine, reach 4.000 bytes per cycle with either reading; in flows A, B, A with B shorter than 3 bytes, A's second packet waits up to 3 cycles for A's first packet's final states
    * - a packet without payload, with or without ``flow_start``
      - the packet reaches its engine, has its header decision, and saves its flow's context unchanged, or as the start state when ``flow_start`` is set
    * - a flow whose row was not saved since a core reset or a context clear

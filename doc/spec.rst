@@ -8,7 +8,7 @@ The block is built in ASAP7 on the foundry's yield-approved cell list and runs a
 Rates
 -----
 
-Each engine scans one payload byte per cycle, and the engine of a packet is selected by ``flow[1:0]``. Four engines give 4 bytes per cycle, which is 25.6 Gb/s at 800 MHz. The chip uses four blocks, 102.4 Gb/s in all, for its 100 Gb/s. A single flow is scanned at one byte per cycle (6.4 Gb/s), and the full rate needs traffic spread over the four engines.
+Each engine scans one payload byte per cycle, and the engine of a packet is selected by ``flow[1:0]``. Four engines give 4 bytes per cycle, which is 25.6 Gb/s at 800 MHz. The chip uses four blocks, 102.4 Gb/s in all, for its 100 Gb/s. A single flow is scanned at one byte per cycle (6.4 Gb/s) across packet boundaries when the upstream reads ``s_axis_engine_ready`` through one register, and at 0.857 byte per cycle for 64-byte packets when it reads the bits directly (interface specification, Where requests meet). The full rate needs traffic spread over the four engines, and four flows reach it with either reading.
 
 The header matcher reads 16 of the 256 rules of a zone per cycle and gives one decision every 16 cycles, which is 50 Mpps. At 4 bytes per cycle a 64-byte packet arrives in 16 cycles, and the matcher therefore keeps pace with the byte rate for packets of 64 bytes and longer. Because a 64-byte TCP packet carries only 24 bytes of payload, the matcher limits the block at that size and the engines are partly idle.
 

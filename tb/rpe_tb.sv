@@ -1025,7 +1025,8 @@ module rpe_tb;
   task automatic watchdog();
     longint limit;
     limit = test_name == "workload" || test_name == "count_skip" || test_name == "backpressure" ? 90000
-            : test_name == "flow_context" ? 75000 : test_name == "accept_burst" || test_name == "core_reset" ? 60000
+            : test_name == "flow_context" ? 75000 : test_name == "accept_burst" || test_name == "core_reset"
+            || test_name == "protocols" ? 60000
             : 45000;
     #(period_ns * limit);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
@@ -1082,7 +1083,12 @@ module rpe_tb;
         wait_cycles(20);
         test_against_ready();
       end
-      "protocols": test_protocols();
+      "protocols": begin
+        test_protocols();
+        core_reset_pulse(6);
+        wait_cycles(20);
+        test_boundary_rates();
+      end
       "accept_burst": test_accept_burst();
       "passthrough": test_passthrough();
       "random": test_random();

@@ -888,6 +888,101 @@
     drain();
   endtask
 
+  // scan rate across packet boundaries, for engine_ready read directly and through one register
+  localparam real RATE_TOLERANCE = 0.005;
+  localparam real PERIOD_TOLERANCE = 0.1;
+  localparam int RATE_SHORT = 0;
+  localparam int RATE_PAIR = 1;
+  localparam int RATE_FOUR = 2;
+
+  // TCP to port 80 without SYN or FIN and with payload bytes 0x80 to 0xfd raises no alert in zone 0, so the
+  // alert sink never holds the scan back
+  function automatic void queue_rate_packets(int kind, int count);
+    for (int n = 0; n < count; n++)
+      case (kind)
+        RATE_SHORT: send(tcp_packet(flow_of(0, 70), 0, n == 0, quiet_payload(24)));
+        RATE_PAIR: begin
+          send(tcp_packet(flow_of(0, 71), 0, n == 0, quiet_payload(200)));
+          send(tcp_packet(flow_of(0, 71), 0, 0, random_bytes(0)));
+        end
+        default:
+          for (int e = 0; e < 4; e++)
+            send(tcp_packet(flow_of(e, 72), 0, n == 0, quiet_payload(80)));
+      endcase
+  endfunction
+
+  task automatic wait_engine_packets(longint target);
+    longint start;
+    start = cycle;
+    while (engine_packets[0] < target) begin
+      wait_cycles(1);
+      if (cycle - start > 20000) begin
+        fail($sformatf("engine 0 took %0d packets, %0d awaited", engine_packets[0], target));
+        return;
+      end
+    end
+  endtask
+
+  // each snapshot is written as the first beat of a packet of engine 0 is taken, count periods apart, where a
+  // period is one packet of engine 0, or for the pairs one long and one empty packet
+  task automatic rate_case(string what, bit registered, int kind, int count, int expected_period);
+    snapshot_t first;
+    snapshot_t second;
+    longint start_packets;
+    longint start_alerts;
+    int per_period;
+    int payload;
+    int engines;
+    real rate;
+    real period;
+    real expected_rate;
+    per_period = kind == RATE_PAIR ? 2 : 1;
+    payload = kind == RATE_SHORT ? 24 : kind == RATE_PAIR ? 200 : 80;
+    engines = kind == RATE_FOUR ? 4 : 1;
+    registered_ready_mode = registered;
+    start_packets = engine_packets[0];
+    start_alerts = alerts_since_reset;
+    queue_rate_packets(kind, count + 16 / per_period);
+
+    // ingress takes the first few packets faster than the engine scans, until its queues are full
+    wait_engine_packets(start_packets + 8);
+    take_snapshot(first);
+    wait_engine_packets(start_packets + 8 + count * per_period);
+    take_snapshot(second);
+    drain();
+    registered_ready_mode = 0;
+
+    rate = real'(second.bytes - first.bytes) / real'(second.cycles - first.cycles);
+    period = real'(second.cycles - first.cycles) / real'(count);
+    expected_rate = real'(engines * payload) / real'(expected_period);
+    note($sformatf("CASE %s, %s engine_ready: %0d bytes and %0d packets in %0d cycles, %0.3f bytes per cycle, %0.2f cycles per %s%s",
+                   what, registered ? "registered" : "direct", second.bytes - first.bytes,
+                   second.packets - first.packets, second.cycles - first.cycles, rate, period,
+                   kind == RATE_PAIR ? "pair" : "packet",
+                   kind == RATE_PAIR ? $sformatf(", %0.2f for the empty packet", period - payload) : ""));
+    if (second.packets - first.packets != engines * per_period * count)
+      fail($sformatf("%s: %0d packets in the window, expected %0d", what, second.packets - first.packets,
+                     engines * per_period * count));
+    if (rate < expected_rate - RATE_TOLERANCE || rate > expected_rate + RATE_TOLERANCE)
+      fail($sformatf("%s: %0.3f bytes per cycle, expected %0.3f", what, rate, expected_rate));
+    if (period < expected_period - PERIOD_TOLERANCE || period > expected_period + PERIOD_TOLERANCE)
+      fail($sformatf("%s: %0.2f cycles per period, expected %0d", what, period, expected_period));
+    if (alerts_since_reset != start_alerts)
+      fail($sformatf("%s: %0d alerts, so the rate may be throttled", what, alerts_since_reset - start_alerts));
+  endtask
+
+  task automatic test_boundary_rates();
+    bit registered;
+    recover_after_core_reset(tables);
+    for (int reading = 0; reading < 2; reading++) begin
+      registered = reading == 1;
+      rate_case("64-byte packets of one flow", registered, RATE_SHORT, 30, registered ? 24 : 28);
+      rate_case("200-byte payloads of one flow, each followed by an empty packet", registered, RATE_PAIR, 20,
+                registered ? 201 : 205);
+      rate_case("80-byte payloads of four flows", registered, RATE_FOUR, 20, 80);
+    end
+  endtask
+
   // packets take the engine's four records in turn from the core reset on, so the second A of a release 3,
   // which is the third packet after the fillers, lands in the position given
   bit two_clears_seen[4][4];
