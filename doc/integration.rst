@@ -75,14 +75,14 @@ Clocks
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
 
-The sign-off read a clock latency of 423.7 ps and a skew of 33.3 ps at the top's ``clk`` registers at SS (run V1).
+The sign-off read a clock latency of 434.8 ps and a skew of 34.2 ps at the top's ``clk`` registers at SS (run M1).
 
 Pass-through
 ------------
 
 ``pt_out`` equals ``pt_in`` exactly two ``pt_clk`` cycles earlier, as the packet buffer's timing plan assumes. The bus runs on its own clock, has no reset and touches no other logic in the block, and its validity is carried inside it. Its two stages sit at the west and east ends of the block's spine, and each side of the bus has 450 ps of its 1.0 ns period outside the block. Between the stages each bit crosses about 342 um of the spine in one cycle.
 
-The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. On the release layout ``pt_clk`` meets setup with +193.9 ps at SS and hold with +11.1 ps at FF (run V1, the project's flat timing).
+The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. On the release layout ``pt_clk`` meets setup with +137.6 ps at SS and hold with +7.5 ps at FF (run M1, the project's flat timing).
 
 Resets
 ------
@@ -216,7 +216,7 @@ The block has one supply, VDD, and one ground, VSS. It carries its own grid up t
 
 The drop analysis assumes the chip's bump array over the block. The bumps of each rail stand 50 um apart in both directions, and the VDD and VSS arrays are offset from each other by 25 um in both directions. Each bump has a 16 um pad centred over a crossing of its own net's M8 and M9 straps, with the first VDD bump at (20, 20) um and the first VSS bump at (45, 45) um from the block's lower left corner. That gives 55 VDD and 40 VSS bumps. The analysis models each pad as three points along its M9 strap, 6 um apart. The chip must feed the block at least that densely. If it feeds the block at wider spacing, the drop inside the block rises and must be analysed again.
 
-Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off on its first grid (run E5) and 0.51% on VDD and 0.58% on VSS on the present one (run R19). On the earlier top grid of single 1.6 um straps 50 um apart, fed from one point a bump, the top dropped 16.7% on VDD and 22.1% on VSS (run R12), most of it along M8 and M9. With the present top grid and the partition's first M6 straps (0.288 um, 5.4 um apart) it dropped 2.18% on VDD and 2.45% on VSS (release run V1), the worst at the partitions. The analysis loads each partition's current at the middle of each of its M6 strap pins, and from there the current runs along the pins to the nearest of the top's M7 straps: the tenth of the joins nearest the middle carried 54 to 71% of a partition's current (``make joins``, which reads the analysis's current files). The partition's M6 straps are now 0.544 um wide and 2.7 um apart, which quarters the pins' resistance and doubles the joins (713 to 744 a net), and the top dropped 1.09% on VDD and 1.42% on VSS (run R19), within its 2.0%.
+Static IR drop is limited to 3% per rail. The drops of the top and of the partitions add, so the limit is shared between the levels: 2.0% (12.6 mV) for the top, from the feed points on its M9 straps to the partitions' M6 pins and the top's cells, and 1.0% (6.3 mV) for each engine, from its M6 pins to its cells and macros (specification, Power and IR drop). The chip's own drop above the block's supply pins is not part of the 3%. The partition dropped 0.59% (4.15 mV) in its sign-off on its first grid (run E5) and 0.51% on VDD and 0.58% on VSS on the present one (run R19). On the earlier top grid of single 1.6 um straps 50 um apart, fed from one point a bump, the top dropped 16.7% on VDD and 22.1% on VSS (run R12), most of it along M8 and M9. With the present top grid and the partition's first M6 straps (0.288 um, 5.4 um apart) it dropped 2.18% on VDD and 2.45% on VSS (release run V1), the worst at the partitions. The analysis loads each partition's current at the middle of each of its M6 strap pins, and from there the current runs along the pins to the nearest of the top's M7 straps: the tenth of the joins nearest the middle carried 54 to 71% of a partition's current (``make joins``, which reads the analysis's current files). The partition's M6 straps are now 0.544 um wide and 2.7 um apart, which quarters the pins' resistance and doubles the joins (713 to 744 a net), and the top dropped 1.09% on VDD and 1.42% on VSS (run R19), and 1.09% and 1.45% on the release layout (run M1), within its 2.0%.
 
 The analysis uses 1.5 mW per transition bank, 0.8 mW per other engine macro and 1.2 mW per header macro, and the activity of the workload run for the cells. On the workload a partition draws 49.2 mW, 43.3 mW of it in its macros (run E5, sign-off), and the block 232.6 mW, 210.8 mW of it in macros, with each partition at that figure (run R12, sign-off on 6f14dd5). Both are estimates, as are the drops, because the macros' share is their typical-only Liberty figure with the requirements' powers added on top.
 
@@ -333,7 +333,7 @@ Clocks of the grade
 
 ``lite_clk`` must be ``clk`` divided by two in the same divider, with rising edges aligned at the block's pins within 20 ps, as in Clocks above. In this grade it therefore runs at 450 MHz, not at 400 MHz. Every path between ``clk`` and ``lite_clk`` is timed as synchronous and has no synchronizer. A chip whose AXI4-Lite fabric must stay at 400 MHz cannot derive such a ``lite_clk`` from a 900 MHz core, since the ratio would be 2.25, and must use the 800 MHz grade.
 
-The clocks reach the registers of the grade's final top, partitions included, with the insertion delays below, from the project's flat timing of runs G6 and G8. The timing views of the top state them too. ``clk`` and ``lite_clk`` reach the registers where the domains meet 0.2 ps apart at SS and 5.1 ps apart at FF, and the partitions' registers see ``clk`` 5.7 to 7.5 ps before the top's at SS and 0.6 to 10.9 ps before at FF.
+The clocks reach the registers of the grade's final top, partitions included, with the insertion delays below, from the project's flat timing of run M2. The timing views of the top state them too. ``clk`` and ``lite_clk`` reach the registers where the domains meet 2.3 ps apart at SS and 5.2 ps apart at FF, and the partitions' registers see ``clk`` 2.7 to 9.7 ps before the top's at SS and 3.6 to 11.7 ps before at FF.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +343,21 @@ The clocks reach the registers of the grade's final top, partitions included, wi
      - Mean at SS
      - Mean at FF
    * - ``clk``
-     - the top's 7,238
-     - 443.8 ps
-     - 264.2 ps
+     - the top's 7,255
+     - 445.3 ps
+     - 264.8 ps
    * - ``clk``
      - each partition's 4,750
-     - 436.3 to 438.1 ps
-     - 253.4 to 263.6 ps
+     - 435.6 to 442.6 ps
+     - 253.0 to 261.2 ps
    * - ``lite_clk``
      - 98
-     - 443.0 ps
+     - 442.0 ps
      - 259.0 ps
    * - ``pt_clk``
      - 1,088
-     - 228.3 ps
-     - 142.8 ps
+     - 231.9 ps
+     - 146.1 ps
 
 Partition of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -413,15 +413,15 @@ The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins a
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
-     - 96 (run G8)
+     - 96 (run M2)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``pt_clk``
      - the pass-through
-     - 544 (run G8)
+     - 544 (run M2)
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``pt_clk``
      - the pass-through
-     - 544 (run G8)
+     - 544 (run M2)
 
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -539,6 +539,26 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - M1
+     - rpe_top
+     - RTL of c956267 (release 1.4), empty build folder, partitions rebuilt as in V4
+     - final; whole sign-off on the bench of da25beb (SIGNOFF PASS, 30), function checks again on the bench of 29fd3c5, own checks pass
+     - +124.0 (sign-off)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - M2
+     - rpe_top_900
+     - RTL of c956267 (release 1.4), empty build folder
+     - final; whole sign-off on the bench of 29fd3c5 (SIGNOFF PASS, 29), own checks pass
+     - +62.5 (sign-off)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -566,3 +586,4 @@ Records
    release_1_0
    release_1_1
    grade_900
+   release_1_4

@@ -29,46 +29,31 @@ rpe_engine_900,timed_endpoints,21216
 rpe_engine_900,wire_length_um,248915
 rpe_top,bench_decision_cycles,16
 rpe_top,bench_scan_bytes_per_cycle,4
-rpe_top,cell_area_um2,5906.75
+rpe_top,cell_area_um2,6039.34
 rpe_top,core_area_um2,128442
 rpe_top,die_area_um2,128442
 rpe_top,excepted_endpoints,112
 rpe_top,exceptions,8
-rpe_top,hold_slack_ns,0.007672
+rpe_top,hold_slack_ns,0.005058
 rpe_top,max_delays_ns,1.25
 rpe_top,period_ns,1.25
-rpe_top,power_mw,232.44
-rpe_top,setup_slack_ns,0.1701
-rpe_top,synth_cells,26421
-rpe_top,timed_endpoints,38310
-rpe_top,wire_length_um,900026
+rpe_top,power_mw,232.367
+rpe_top,setup_slack_ns,0.124018
+rpe_top,synth_cells,27089
+rpe_top,timed_endpoints,38394
+rpe_top,wire_length_um,907688
 rpe_top_900,bench_decision_cycles,16
 rpe_top_900,bench_scan_bytes_per_cycle,4
-rpe_top_900,cell_area_um2,6022.84
+rpe_top_900,cell_area_um2,6018.45
 rpe_top_900,core_area_um2,128442
 rpe_top_900,die_area_um2,128442
 rpe_top_900,excepted_endpoints,112
 rpe_top_900,exceptions,8
-rpe_top_900,hold_slack_ns,0.00769
+rpe_top_900,hold_slack_ns,0.008744
 rpe_top_900,max_delays_ns,1.111
 rpe_top_900,period_ns,1.111
-rpe_top_900,power_mw,258.86
-rpe_top_900,setup_slack_ns,0.056948
-rpe_top_900,synth_cells,26945
-rpe_top_900,timed_endpoints,38326
-rpe_top_900,wire_length_um,910007
-rpe_top_eco1,bench_decision_cycles,16
-rpe_top_eco1,bench_scan_bytes_per_cycle,4
-rpe_top_eco1,cell_area_um2,5922.18
-rpe_top_eco1,core_area_um2,128442
-rpe_top_eco1,die_area_um2,128442
-rpe_top_eco1,excepted_endpoints,112
-rpe_top_eco1,exceptions,8
-rpe_top_eco1,hold_slack_ns,0.007629
-rpe_top_eco1,max_delays_ns,1.25
-rpe_top_eco1,period_ns,1.25
-rpe_top_eco1,power_mw,232.446
-rpe_top_eco1,setup_slack_ns,0.128807
-rpe_top_eco1,synth_cells,26571
-rpe_top_eco1,timed_endpoints,38326
-rpe_top_eco1,wire_length_um,902787
+rpe_top_900,power_mw,258.861
+rpe_top_900,setup_slack_ns,0.062502
+rpe_top_900,synth_cells,26503
+rpe_top_900,timed_endpoints,38394
+rpe_top_900,wire_length_um,898396
