@@ -190,6 +190,14 @@ All passed on both tops with their partitions (``make checks``, ``make checks-90
      - 3.69%
      - 2.26%
 
+Release bars
+------------
+
+After the hand-off, ``signoff run --release`` was run on the same build at commit dcc140a, one configuration at a time, the partition before its top. The 800 MHz grade passed, with the record check now run and passed against the figures that M1 wrote::
+
+    SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rpe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
 Hand-off
 --------
 
@@ -215,7 +223,7 @@ The protocols run measures one flow at packet boundaries with ``s_axis_engine_re
 What was not run or stays open
 ------------------------------
 
-- No release run from a clean checkout was made for release 1.4, and ``signoff run --release`` was not run on its configurations.
+- No release run from a clean checkout was made for release 1.4. ``signoff run --release`` was run on the build of the runs above (Release bars).
 - Fault 4 is shown mended by the structure above and by the constrained, crossings and slack checks of the sign-off, not by a simulation. The bench's sweep gives only two distinct cases against ``lite_clk`` for each access, and its rule that a response late in the reset must be SLVERR had nothing to judge, since every response came earlier.
 - The skid register of ingress no longer takes a beat: a beat sent against its flag now stops ``tready`` while it waits in the port register, and a promised beat is always admitted at once. Its lines are the uncovered ones of ingress in the coverage report. It stays as it was, since the change was held to the mends.
 - The hold slack at the 800 MHz top's pass-through inputs fell from +7.6 ps to +5.1 ps at FF, still the thinnest margin of the block.
