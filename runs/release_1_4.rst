@@ -193,10 +193,15 @@ All passed on both tops with their partitions (``make checks``, ``make checks-90
 Release bars
 ------------
 
-After the hand-off, ``signoff run --release`` was run on the same build at commit dcc140a, one configuration at a time, the partition before its top. The 800 MHz grade passed, with the record check now run and passed against the figures that M1 wrote::
+After the hand-off, ``signoff run --release`` was run on the same build at commit dcc140a, one configuration at a time, the partition before its top. The 800 MHz grade passed (13 and 35 min), with the record check now run and passed against the figures that M1 wrote::
 
     SIGNOFF PASS rpe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS rpe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The 900 MHz grade passed as well, its top's record check run and passed against the figures that M2 wrote::
+
+    SIGNOFF PASS rpe_engine_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS rpe_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Hand-off
 --------
