@@ -186,7 +186,7 @@ A packet is a run of beats from the first beat after a ``tlast`` to the next ``t
 
 ``tuser`` is read on the first beat of a packet. ``flow[1:0]`` selects the engine and must be the same on every beat of the packet, ``flow[9:2]`` is the flow within that engine, ``zone`` selects the header rule table, and ``flow_start`` marks the first packet of a flow. ``packet_start`` must be set on the first beat of every packet and clear on every other beat. Ingress reads it only to end the discard after a core reset.
 
-Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and its skid register can take a beat. ``s_axis_engine_ready[e]`` allows a response latency of one cycle. A beat for engine e transferred at a rising edge moves on without waiting when bit e was high in the cycle before that edge or in the cycle before that one. An upstream that sends engine e's beats only while bit e is high, as it sees the bit directly or through one register, therefore never blocks one engine behind another, even when it sends several beats of one engine back to back. Ingress keeps room for the two beats per engine that can arrive after it lowers a bit. A beat sent for an engine whose bit was low in both cycles is still taken if ``tready`` is high, and then holds the skid register until that engine has room, so ``tready`` is low from the cycle after the beat is taken until it has moved on, and no other beat is taken behind it.
+Beats for different engines may interleave beat by beat. Beats of one engine belong to one packet until its ``tlast``. ``s_axis_tready`` is high while ingress is enabled and holds no beat sent against its engine's bit. ``s_axis_engine_ready[e]`` allows a response latency of one cycle. A beat for engine e transferred at a rising edge moves on without waiting when bit e was high in the cycle before that edge or in the cycle before that one. An upstream that sends engine e's beats only while bit e is high, as it sees the bit directly or through one register, therefore never blocks one engine behind another, even when it sends several beats of one engine back to back. Ingress keeps room for the two beats per engine that can arrive after it lowers a bit. A beat sent for an engine whose bit was low in both cycles is still taken if ``tready`` is high, and then waits in ingress until that engine has room, so ``tready`` is low from the cycle after the beat is taken until it has moved on, and no other beat is taken behind it.
 
 Ingress is closed (``tready`` and ``engine_ready`` low) during a core reset and until software sets ``CTRL.enable``.
 

@@ -51,7 +51,7 @@ Units of the top
      - Function
    * - ingress
      - ``rpe_ingress``
-     - AXI4-Stream slave with a skid register, a beat counter, the discard after a core reset and the packet tag
+     - AXI4-Stream slave with a port register, a beat counter, the discard after a core reset and the packet tag
    * - parser
      - ``rpe_parser``
      - extracts protocol, addresses, ports and TCP flags and finds the payload, with one parse state per engine
@@ -770,7 +770,7 @@ Release 1.4
 Both grades' tops are laid out afresh from ``rtl/`` by the normal flow, the 800 MHz top as ``rpe_top`` in ``build/rpe_top`` and the 900 MHz top as ``rpe_top_900``. ``rtl/`` holds release 1.2's function with four mends of the top:
 
 - ``STATUS.idle`` of an engine stays low until its last header-only alert has been taken on ``m_axis`` (interface specification, Registers, ``STATUS``).
-- A beat taken for an engine whose bit of ``s_axis_engine_ready`` was low in both cycles before its edge holds the skid register, so ``s_axis_tready`` is low until it has moved on and no beat is taken behind it (interface specification, Ingress).
+- A beat taken for an engine whose bit of ``s_axis_engine_ready`` was low in both cycles before its edge waits in ingress's port register, so ``s_axis_tready`` is low from the cycle after it is taken until it has moved on and no beat is taken behind it (interface specification, Ingress).
 - ``STATUS.idle`` of an engine stays low while the parser holds part of a header of that engine (interface specification, Registers, ``STATUS``).
 - The AXI4-Lite front end takes the core reset from the registers that reset the top's units, not from the core reset synchronizer, and holds it three ``clk`` cycles longer, so that all its registers see the reset at the same ``lite_clk`` edge (interface specification, Resets).
 

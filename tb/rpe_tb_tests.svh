@@ -717,7 +717,7 @@
   endtask
 
   // an upstream that offers the header beats of every engine whatever its engine_ready bit, while engine 0
-  // is held by the alerts of its short packets: such a beat waits in the skid register, and the other
+  // is held by the alerts of its short packets: such a beat waits in ingress, and the other
   // engines wait behind it
   task automatic header_beats_against_ready();
     longint start_beats;
@@ -2029,7 +2029,7 @@
   endtask
 
   // beats sent against engine_ready: such a beat, taken with its engine's flag low in the cycle before its
-  // edge and in the one before that, holds the skid register, so tready is low from the next cycle until the
+  // edge and in the one before that, waits in ingress, so tready is low from the next cycle until the
   // beat has moved on. every other beat moves on at once, so tready is high whenever no such beat is held
 
   bit skid_check_on = 0;

@@ -38,20 +38,13 @@ module rpe_ingress #(
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
-  // port register and skid register
+  // port register
   logic         port_valid;
   logic [127:0] port_data;
   logic [15:0]  port_keep;
   logic         port_last;
   logic [13:0]  port_user;
   logic [3:0]   port_index;
-
-  logic         skid_valid;
-  logic [127:0] skid_data;
-  logic [15:0]  skid_keep;
-  logic         skid_last;
-  logic [13:0]  skid_user;
-  logic [3:0]   skid_index;
 
   logic [3:0]            next_index [4];
   logic [COUNT_BITS-1:0] queued [4];
@@ -122,32 +115,25 @@ module rpe_ingress #(
   assign drop = port_valid && port_discard;
   assign port_free = !port_valid || admit || drop;
 
-  // skid and ready
-  // a beat sent against its engine's flag holds the place of the skid register until it has moved on,
-  // so that no beat is taken behind it
-  logic skid_valid_next;
+  // ready
+  // a promised beat in the port register is admitted or dropped at once, so the register is not free
+  // only while it holds a beat sent against its engine's flag. tready is low from the cycle after
+  // such a beat is taken until it has moved on, so that no beat is taken behind it
   logic unpromised_next;
   logic ready_next;
   logic incoming_promised;
-  logic skid_promised;
   logic port_promised;
 
-  assign skid_valid_next = !port_free && (skid_valid || incoming);
-  assign unpromised_next = port_free ? (skid_valid ? !skid_promised : (incoming && !incoming_promised))
-                                     : (port_valid && !port_promised);
-  assign ready_next = enable && !skid_valid_next && !unpromised_next;
+  assign unpromised_next = port_free ? (incoming && !incoming_promised) : (port_valid && !port_promised);
+  assign ready_next = enable && !unpromised_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      skid_valid <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       if (port_free) begin
-        port_valid <= skid_valid || incoming;
-        skid_valid <= 1'b0;
-      end else if (incoming) begin
-        skid_valid <= 1'b1;
+        port_valid <= incoming;
       end
       s_axis_tready <= ready_next;
     end
@@ -155,25 +141,11 @@ module rpe_ingress #(
 
   always_ff @(posedge clk) begin
     if (port_free) begin
-      if (skid_valid) begin
-        port_data <= skid_data;
-        port_keep <= skid_keep;
-        port_last <= skid_last;
-        port_user <= skid_user;
-        port_index <= skid_index;
-      end else begin
-        port_data <= s_axis_tdata;
-        port_keep <= s_axis_tkeep;
-        port_last <= s_axis_tlast;
-        port_user <= s_axis_tuser;
-        port_index <= incoming_index;
-      end
-    end else if (incoming) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_last <= s_axis_tlast;
-      skid_user <= s_axis_tuser;
-      skid_index <= incoming_index;
+      port_data <= s_axis_tdata;
+      port_keep <= s_axis_tkeep;
+      port_last <= s_axis_tlast;
+      port_user <= s_axis_tuser;
+      port_index <= incoming_index;
     end
   end
 
@@ -297,21 +269,18 @@ module rpe_ingress #(
       logic       headers_with;
       logic       headers_without;
 
-      held = 4'(queued[e]) + 4'(port_valid && (port_engine == 2'(e)))
-             + 4'(skid_valid && (skid_user[1:0] == 2'(e)));
+      held = 4'(queued[e]) + 4'(port_valid && (port_engine == 2'(e)));
       room_without = (held + 4'd2) <= 4'(QUEUE_DEPTH);
       room_with = (held + 4'd3) <= 4'(QUEUE_DEPTH);
 
       // the open packet of the engine has its header, with no first beat of the engine held back
-      done = header_done[e] && !header_parsing[e] && !(port_valid && (port_engine == 2'(e)) && port_first)
-             && !(skid_valid && (skid_user[1:0] == 2'(e)) && (skid_index == 4'd0));
+      done = header_done[e] && !header_parsing[e] && !(port_valid && (port_engine == 2'(e)) && port_first);
       may_without = (next_index[e] < 4'd8) && ((next_index[e] == 4'd0) || !done);
       may_with = (next_index[e] < 4'd7) && ((next_index[e] == 4'd0) || !done);
 
       // headers held or on their way, the beat at next_index and the one behind it, which may start a packet.
       // an arriving beat adds one more, which starts a packet if the arriving beat ends one
       headers = 4'(header_count[e]) + 4'(port_valid && (port_engine == 2'(e)) && port_may_record)
-                + 4'(skid_valid && (skid_user[1:0] == 2'(e)) && !skid_index[3] && !done)
                 + 4'(may_without) + 4'd1;
       headers_without = headers <= 4'd2;
       headers_with = (headers + 4'((s_axis_tlast || may_with))) <= 4'd2;
@@ -341,15 +310,11 @@ module rpe_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_ready_last <= 4'b0000;
-      skid_promised <= 1'b0;
       port_promised <= 1'b0;
     end else begin
       engine_ready_last <= s_axis_engine_ready;
       if (port_free) begin
-        port_promised <= skid_valid ? skid_promised : incoming_promised;
-        skid_promised <= 1'b0;
-      end else if (incoming) begin
-        skid_promised <= incoming_promised;
+        port_promised <= incoming_promised;
       end
     end
   end
@@ -367,7 +332,7 @@ module rpe_ingress #(
   always_ff @(posedge clk) begin
     if (rst_n && check_armed == 16'h5a3c) begin
       assert (!(port_valid && port_promised) || admit || drop);
-      assert (!(skid_valid && skid_promised));
+      assert (port_free || !incoming);
     end
   end
 
@@ -385,8 +350,7 @@ module rpe_ingress #(
   // beats of an engine still in ingress, the parser or steering, and a header begun in the parser
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      busy[e] = (port_valid && (port_engine == 2'(e))) || (skid_valid && (skid_user[1:0] == 2'(e)))
-                || (queued[e] != '0) || (started[e] && !header_done[e]);
+      busy[e] = (port_valid && (port_engine == 2'(e))) || (queued[e] != '0) || (started[e] && !header_done[e]);
     end
   end
 
