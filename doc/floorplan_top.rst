@@ -138,7 +138,7 @@ The spine and the centre channel carry the same rails and M5 and M6 straps as th
 Scan
 ----
 
-The top's own chains are stitched by location after global placement. The scan flops of each clock are ordered in vertical stripes 5.4 um wide, up one stripe and down the next, and the order is cut into chains of equal length. The table gives the chains of run M1.
+The top's own chains are stitched by location after global placement. The scan flops of each clock are ordered in vertical stripes 5.4 um wide, up one stripe and down the next, and the order is cut into chains of equal length. The table gives the chains of run M3.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +148,10 @@ The top's own chains are stitched by location after global placement. The scan f
      - Flops
    * - ``scan_in[16]`` to ``scan_out[16]``
      - ``clk``
-     - 3,626
+     - 3,544
    * - ``scan_in[17]`` to ``scan_out[17]``
      - ``clk``
-     - 3,627
+     - 3,544
    * - ``scan_in[18]`` to ``scan_out[18]``
      - ``lite_clk``
      - 96

@@ -71,18 +71,18 @@ Every input goes to a register through at most the first stage's logic, and ever
 Clocks
 ------
 
-``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds. On the final layouts the two clocks reach the registers where the domains meet 5.2 ps apart at SS and 9.8 ps apart at FF (run R17).
+``clk`` runs at 800 MHz and ``lite_clk`` at 400 MHz. ``lite_clk`` must come from the same divider as ``clk``, with rising edges aligned at the block's pins within 20 ps. The block times the paths between the two domains as synchronous and has no synchronizer between them. Its own trees bring both clocks to the registers where the domains meet with the same insertion delay, within 10 ps, and its constraints add the 20 ps of pin skew to the setup and hold uncertainty of every path between the two. The chip must therefore align the two pins and must not skew one against the other to balance the insertion delays that the timing views state: the block has balanced them already, and a path between the domains would lose the skew that the chip adds. On the final layouts the two clocks reach the registers where the domains meet 0.4 ps apart at SS and 4.6 ps apart at FF (run M3, the project's levels check).
 
 ``pt_clk`` runs at 1.0 GHz and is asynchronous to the other two. Its insertion delay is in the timing views too. No path joins ``pt_clk`` to the other clocks inside the block.
 
-The sign-off read a clock latency of 434.8 ps and a skew of 34.2 ps at the top's ``clk`` registers at SS (run M1).
+The sign-off read a clock latency of 425.1 ps and a skew of 38.9 ps at the top's ``clk`` registers at SS (run M3).
 
 Pass-through
 ------------
 
 ``pt_out`` equals ``pt_in`` exactly two ``pt_clk`` cycles earlier, as the packet buffer's timing plan assumes. The bus runs on its own clock, has no reset and touches no other logic in the block, and its validity is carried inside it. Its two stages sit at the west and east ends of the block's spine, and each side of the bus has 450 ps of its 1.0 ns period outside the block. Between the stages each bit crosses about 342 um of the spine in one cycle.
 
-The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. On the release layout ``pt_clk`` meets setup with +137.6 ps at SS and hold with +7.5 ps at FF (run M1, the project's flat timing).
+The chip may clock ``pt_clk`` with no relation to ``clk`` or ``lite_clk``, since the block assumes none. On the release layout ``pt_clk`` meets setup with +193.3 ps at SS and hold with +11.0 ps at FF (run M3, the project's flat timing).
 
 Resets
 ------
@@ -169,7 +169,7 @@ Scan
 
 The block has 21 chains, each within one clock domain. In the ``func`` mode ``scan_en`` and ``scan_mode`` are held low. In the ``shift`` mode both are high, all three clocks run at 10 ns (100 MHz) from their pins, and each chain shifts on the clock of its own domain. ``scan_mode`` high turns every clock gate on and passes both reset pins straight through their synchronizers, so the test controller drives the resets directly. Capture takes ``scan_en`` low with ``scan_mode`` held high. Only the ``func`` and ``shift`` modes are timed.
 
-Each level's chains are stitched by location in its global placement, and the chain list of that stage (``scan_chains.tsv``), handed off with the level, gives their flops in order. The lengths below are those that the scan-shift check shifted through the final netlists of runs M1 and M2.
+Each level's chains are stitched by location in its global placement, and the chain list of that stage (``scan_chains.tsv``), handed off with the level, gives their flops in order. The lengths below are those that the scan-shift check shifted through the final netlists of runs M3 and M4.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +189,11 @@ Each level's chains are stitched by location in its global placement, and the ch
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - the top's core registers
-     - 3,626
+     - 3,544
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - the top's core registers
-     - 3,627
+     - 3,544
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
@@ -207,7 +207,7 @@ Each level's chains are stitched by location in its global placement, and the ch
      - the pass-through
      - 544
 
-All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, of 3,626 and 3,627 flops, set that figure: 3,627 cycles, or 36.27 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,253 ``clk`` scan flops into chains of the partitions' length would take seven ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 36.27 us a pattern.
+All chains shift together, so a pattern takes as many shift cycles as the longest chain has flops. The top's two ``clk`` chains, of 3,544 flops each, set that figure: 3,544 cycles, or 35.44 us at 100 MHz, for each pattern, while the next pattern's load overlaps the last one's unload. The partitions' chains alone would need 1,188 cycles (11.88 us). Cutting the top's 7,088 ``clk`` scan flops into chains of the partitions' length would take six ``clk`` chains at the top instead of two. Each added chain is a new ``scan_in`` and ``scan_out`` pair that the chip must connect to its test controller, so no chain is added and the shift time stands at 35.44 us a pattern.
 
 Power
 -----
@@ -225,7 +225,7 @@ Partition abstract
 
 The four engines are placed copies of the partition ``rpe_engine``, whose abstract and timing models are handed over with the block. The abstract is 255.312 x 85.320 um. It blocks M1 to M6 over its whole outline and no further, and allows mirroring in x and y, because the southern copies are placed MX. Its 229 signal pins are on M5 along 34.08 um of its south edge, and its supply pins are its M6 straps, which the top joins from M7. Every port of the partition is registered on both sides of its edge, and 700 ps of the 1,250 ps period are left outside it (specification, Port budgets).
 
-The timing models, one for each of the SS, TT and FF corners, were each written in a session with that corner alone and from the functional constraints without the outside driver. Each states the clock pin's insertion delay as a table over the edge rate at the pin. That table gives the clock tree path to the latest sink, about 260 ps at SS at a 40 ps edge, which lies some 37 ps beyond the registers' mean. Beside each model, ``rpe_engine_CORNER_clock.txt`` states the registers' own insertion delay at a 40 ps edge: 222.7 ps mean (212.0 to 237.0 ps) at SS, 160.7 ps at TT and 124.6 ps at FF (run E6). The top's tree aims each partition's clock pin that mean ahead of the top's registers, and another block that uses the partition should do the same. In the final top the partitions' registers see ``clk`` 6.9 to 11.5 ps before the top's registers at SS and 5.0 to 9.7 ps before at FF (run R17, the project's levels check). Every arc of the models through an SRAM is an estimate, because the SRAMs have a typical-only view, derated by 10% each way.
+The timing models, one for each of the SS, TT and FF corners, were each written in a session with that corner alone and from the functional constraints without the outside driver. Each states the clock pin's insertion delay as a table over the edge rate at the pin. That table gives the clock tree path to the latest sink, about 260 ps at SS at a 40 ps edge, which lies some 37 ps beyond the registers' mean. Beside each model, ``rpe_engine_CORNER_clock.txt`` states the registers' own insertion delay at a 40 ps edge: 222.7 ps mean (212.0 to 237.0 ps) at SS, 160.7 ps at TT and 124.6 ps at FF (run E6). The top's tree aims each partition's clock pin that mean ahead of the top's registers, and another block that uses the partition should do the same. In the final top the partitions' registers see ``clk`` 7.8 to 13.3 ps before the top's registers at SS and 3.4 to 12.3 ps before at FF (run M3, the project's levels check). Every arc of the models through an SRAM is an estimate, because the SRAMs have a typical-only view, derated by 10% each way.
 
 Hand-off views
 --------------
@@ -333,7 +333,7 @@ Clocks of the grade
 
 ``lite_clk`` must be ``clk`` divided by two in the same divider, with rising edges aligned at the block's pins within 20 ps, as in Clocks above. In this grade it therefore runs at 450 MHz, not at 400 MHz. Every path between ``clk`` and ``lite_clk`` is timed as synchronous and has no synchronizer. A chip whose AXI4-Lite fabric must stay at 400 MHz cannot derive such a ``lite_clk`` from a 900 MHz core, since the ratio would be 2.25, and must use the 800 MHz grade.
 
-The clocks reach the registers of the grade's final top, partitions included, with the insertion delays below, from the project's flat timing of run M2. The timing views of the top state them too. ``clk`` and ``lite_clk`` reach the registers where the domains meet 2.3 ps apart at SS and 5.2 ps apart at FF, and the partitions' registers see ``clk`` 2.7 to 9.7 ps before the top's at SS and 3.6 to 11.7 ps before at FF.
+The clocks reach the registers of the grade's final top, partitions included, with the insertion delays below, from the project's flat timing of run M4. The timing views of the top state them too. ``clk`` and ``lite_clk`` reach the registers where the domains meet 2.9 ps apart at SS and 6.1 ps apart at FF, and the partitions' registers see ``clk`` 1.9 to 9.7 ps before the top's at SS and 4.5 to 10.8 ps before at FF.
 
 .. list-table::
    :header-rows: 1
@@ -343,21 +343,21 @@ The clocks reach the registers of the grade's final top, partitions included, wi
      - Mean at SS
      - Mean at FF
    * - ``clk``
-     - the top's 7,255
-     - 445.3 ps
-     - 264.8 ps
+     - the top's 7,090
+     - 465.8 ps
+     - 278.2 ps
    * - ``clk``
      - each partition's 4,750
-     - 435.6 to 442.6 ps
-     - 253.0 to 261.2 ps
+     - 456.1 to 463.9 ps
+     - 267.4 to 273.7 ps
    * - ``lite_clk``
      - 98
-     - 442.0 ps
-     - 259.0 ps
+     - 460.0 ps
+     - 268.7 ps
    * - ``pt_clk``
      - 1,088
-     - 231.9 ps
-     - 146.1 ps
+     - 235.1 ps
+     - 147.2 ps
 
 Partition of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,23 +405,23 @@ The grade has the same 21 chains on the same ``scan_in`` and ``scan_out`` pins a
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
      - the top's core registers
-     - 3,626 (run M2)
+     - 3,544 (run M4)
    * - ``scan_in[17]``, ``scan_out[17]``
      - ``clk``
      - the top's core registers
-     - 3,627 (run M2)
+     - 3,544 (run M4)
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``lite_clk``
      - the AXI4-Lite front end
-     - 96 (run M2)
+     - 96 (run M4)
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``pt_clk``
      - the pass-through
-     - 544 (run M2)
+     - 544 (run M4)
    * - ``scan_in[20]``, ``scan_out[20]``
      - ``pt_clk``
      - the pass-through
-     - 544 (run M2)
+     - 544 (run M4)
 
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -774,7 +774,7 @@ Both grades' tops are laid out afresh from ``rtl/`` by the normal flow, the 800 
 - ``STATUS.idle`` of an engine stays low while the parser holds part of a header of that engine (interface specification, Registers, ``STATUS``).
 - The AXI4-Lite front end takes the core reset from the registers that reset the top's units, not from the core reset synchronizer, and holds it three ``clk`` cycles longer, so that all its registers see the reset at the same ``lite_clk`` edge (interface specification, Resets).
 
-The partitions are unchanged, and ``REVISION`` reads 1, as in release 1.2. The results of its runs are in the run record of release 1.4.
+The partitions are unchanged, and ``REVISION`` reads 1, as in release 1.2. The results of its runs are in the run record of release 1.4. Release 1.5 has the same function and ports without the skid register of ingress, and the results of its runs are in the run record of release 1.5.
 
 Verification
 ------------

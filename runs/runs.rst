@@ -559,6 +559,26 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - M3
+     - rpe_top
+     - RTL of c9b4cbb (release 1.5, no ingress skid register), empty build folder, partitions rebuilt as in V4
+     - final; whole sign-off with --record (SIGNOFF PASS, 30), own checks pass
+     - +111.1 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - M4
+     - rpe_top_900
+     - RTL of c9b4cbb (release 1.5), empty build folder
+     - final; whole sign-off with --record (SIGNOFF PASS, 29), own checks pass
+     - +86.9 (sign-off)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -587,3 +607,4 @@ Records
    release_1_1
    grade_900
    release_1_4
+   release_1_5
