@@ -122,7 +122,7 @@ Each packet names its flow and zone in ``tuser`` on its first beat, and ``flow[1
 
 The first beat of every packet has ``packet_start`` set in ``tuser``, and no other beat has it.
 
-``s_axis_engine_ready[e]`` may be read directly or through one register. An upstream that sends engine e's beats only while bit e, as it sees it, is high never blocks one engine behind another, even with several beats of engine e back to back, because ingress keeps room for the beats that arrive before the upstream sees the bit fall. A beat for an engine whose bit is low is still taken while ``s_axis_tready`` is high, but it then waits in ingress, ``s_axis_tready`` stays low, and every engine waits until that engine has room.
+``s_axis_engine_ready[e]`` may be read directly or through one register. An upstream that sends engine e's beats only while bit e, as it sees it, is high never blocks one engine behind another, even with several beats of engine e back to back, because ingress keeps room for the beats that arrive before the upstream sees the bit fall. A beat for an engine whose bit is low is still taken while ``s_axis_tready`` is high, but it then waits in ingress with ``s_axis_tready`` low from the next cycle, and every engine waits until that engine has room.
 
 Packets for one engine are scanned in order. All packets taken are parsed and scanned, except the beats discarded after a core reset and the packets cut off by the reset itself.
 
