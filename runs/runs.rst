@@ -579,6 +579,16 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - V5
+     - all four
+     - 45e811a (release 1.5), clean checkout beside the locked limits, empty build folder
+     - make signoff: whole sign-off of rpe_engine, rpe_top, rpe_engine_900 and rpe_top_900 (SIGNOFF PASS at all four), own checks on both tops (all pass), then hand-off of both grades
+     - +146.2, +111.1 (800 MHz); +130.6, +86.9 (900 MHz) (sign-off)
+     - 0
+     - +10.3, +10.2; +11.6, +9.4 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
