@@ -1,9 +1,9 @@
 Project checks
 ==============
 
-The sign-off command judges most of the block. Six short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, and the restricted cell list with its SLVT bar. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
+The sign-off command judges most of the block. Seven short scripts cover what it leaves to the project: the scan chains, unknown control outputs after reset, timing across the two levels, utilization and clock insertion across the levels, the restricted cell list with its SLVT bar, and the spacing of M1 to M3 at short edges, which the sign-off's DRC deck does not measure. Each script reads the final results of both levels, prints its figures and ends with one line, ``CHECK PASS name`` or ``CHECK FAIL name: reason``, and exits non-zero on a failure. A missing input, a tool that stops or times out, an incomplete report or a line that cannot be read is a failure, never a pass. Each check has a test of its own that feeds it a damaged input and must see it refused.
 
-The scripts are Python 3 with the standard library, Tcl for the timer and the layout database, and shell for the tests. Outputs and logs go to ``build/checks``.
+The scripts are Python 3 with the standard library, Tcl for the timer and the layout database, a KLayout deck for the spacing, and shell for the tests. Outputs and logs go to ``build/checks``.
 
 Inputs
 ------
@@ -19,6 +19,8 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
      - ``build/rpe_engine/final/rpe_engine.v``, ``build/rpe_top/final/rpe_top.v``
    * - ``FINAL_ENGINE_DEF``, ``FINAL_TOP_DEF``
      - ``build/rpe_engine/final/rpe_engine.def``, ``build/rpe_top/final/rpe_top.def``
+   * - ``FINAL_ENGINE_GDS``, ``FINAL_TOP_GDS``
+     - ``build/rpe_engine/final/rpe_engine.gds``, ``build/rpe_top/final/rpe_top.gds``
    * - ``ENGINE_CHAINS``, ``TOP_CHAINS``
      - ``scan_chains.tsv`` of each level's global placement, ``build/rpe_engine/place_global/scan_chains.tsv`` and ``build/rpe_top/place_global/scan_chains.tsv``
    * - ``ENGINE_SPEF_SS``, ``ENGINE_SPEF_FF``, ``TOP_SPEF_SS``, ``TOP_SPEF_FF``
@@ -29,8 +31,10 @@ Every input is a make variable, so the checks run unchanged on whatever the layo
      - the 800 MHz top's constraints of each mode, ``constraints/rpe_top.func.sdc`` and ``constraints/rpe_top.shift.sdc``
    * - ``UTILIZATION_MAX``, ``LEVEL_SKEW_MAX``, ``MEETING_MAX``, ``SLVT_MAX``
      - 70%, 30 ps, 10 ps, 25%
+   * - ``SPACING_THREADS``
+     - 8
 
-``make checks-900`` runs the same checks on the 900 MHz grade's top and partition: it sets these variables to the grade's final netlists, DEF, SPEF and chain lists, the grade's partition abstract and the grade's constraints, and writes to ``build/checks_900``.
+``make checks-900`` runs the same checks on the 900 MHz grade's top and partition: it sets these variables to the grade's final netlists, DEF, GDS, SPEF and chain lists, the grade's partition abstract and the grade's constraints, and writes to ``build/checks_900``.
 
 A chain list has one line per scan flop with the columns ``chain`` (its ``scan_in`` port), ``clock``, ``position`` (0 at the scan input), ``instance`` and, where the layout writes it, ``scan_out``. A chain without that column leaves on the ``scan_out`` of its own index.
 
@@ -58,8 +62,11 @@ A chain list has one line per scan flop with the columns ``chain`` (its ``scan_i
    * - ``check-slvt``
      - SLVT share
      - ``test-check-slvt``
+   * - ``check-spacing``
+     - metal spacing at short edges
+     - ``test-check-spacing``
 
-The tests damage copies of results that exist before the final ones, the placed partition's netlist and DEF and the placed top's netlist (``TEST_ENGINE_NETLIST``, ``TEST_ENGINE_DEF``, ``TEST_TOP_NETLIST``), and the flat timing test reads no parasitics unless ``TEST_TOP_SPEF`` and ``TEST_ENGINE_SPEF`` name them. ``checks`` runs all six checks and ``test-checks`` all six tests. ``check-levels`` reads the reports that ``check-flat`` leaves, so it runs after it.
+The tests damage copies of results that exist before the final ones, the placed partition's netlist and DEF and the placed top's netlist (``TEST_ENGINE_NETLIST``, ``TEST_ENGINE_DEF``, ``TEST_TOP_NETLIST``), and the flat timing test reads no parasitics unless ``TEST_TOP_SPEF`` and ``TEST_ENGINE_SPEF`` name them. ``checks`` runs all seven checks and ``test-checks`` all seven tests. ``check-levels`` reads the reports that ``check-flat`` leaves, so it runs after it.
 
 Scan shift
 ----------
@@ -118,3 +125,12 @@ SLVT share
 The share of SLVT cells among the standard cells of each level's own netlist, by count, must be at most 25%, as the specification (Cell list) states. Taps, fillers, decaps, SRAMs and the partitions inside the top are not counted. The check prints the RVT, LVT and SLVT counts and the share for each level.
 
 Its test makes every third RVT cell of the engine netlist SLVT, and must see the share refused.
+
+Metal spacing at short edges
+----------------------------
+
+The kit's rules M1.S.1 to M3.S.1 allow no two edges of one metal closer than 18 nm, and M1.S.6 to M3.S.6 no two corners closer than 20 nm. The sign-off's DRC deck for ASAP7 splits these rules by the lengths of the two edges, and a short edge (36 nm or less, such as a wire end or a via pad's side) facing a longer one is measured by none of its parts. On a large die it also reads only some windows. The check runs its own deck (``scripts/metal_spacing.drc``) over the whole die of each level's final GDS, the partition's and the top's with the partitions' layouts merged in, and measures both distances at edges of every length. The deck runs in KLayout, in tiles of 60 um with a border of 0.2 um, on ``SPACING_THREADS`` threads, and takes about four minutes at the top. It does not measure the longer spacings that the kit asks for between short edges (M*.S.2 to M*.S.5), nor any other layer, which the sign-off's deck judges in its windows.
+
+The check prints every marker with its place in microns. A marker fails, and so do a level whose GDS holds no shape on one of the three layers, a deck that stops, and a report that lacks a rule or holds an item that cannot be read.
+
+Its test draws three small layouts: an M3 wire end 14 nm from a via pad that it overlaps by 3 nm, two M2 corners 18.4 nm apart, and the same shapes at legal distances. The check must pass the last and refuse the first two, naming M3.S.1 and M2.S.6.

@@ -236,7 +236,8 @@ checks-900:
 		FINAL_ENGINE_NETLIST=$(ENGINE_900_FINAL)/rpe_engine.v FINAL_ENGINE_DEF=$(ENGINE_900_FINAL)/rpe_engine.def \
 		ENGINE_CHAINS=$(ENGINE_900_LAYOUT)/place_global/scan_chains.tsv TOP_CHAINS=$(TOP_900_LAYOUT)/place_global/scan_chains.tsv \
 		ENGINE_SPEF_SS=$(ENGINE_900_FINAL)/rpe_engine_slow.spef ENGINE_SPEF_FF=$(ENGINE_900_FINAL)/rpe_engine_fast.spef \
-		CHECK_ENGINE_LEF=$(ENGINE_900_ABSTRACT) FLAT_SDC_FUNC=$(TOP_900_SDC) FLAT_SDC_SHIFT=$(TOP_900_SHIFT_SDC)
+		CHECK_ENGINE_LEF=$(ENGINE_900_ABSTRACT) FLAT_SDC_FUNC=$(TOP_900_SDC) FLAT_SDC_SHIFT=$(TOP_900_SHIFT_SDC) \
+		FINAL_ENGINE_GDS=$(ENGINE_900_FINAL)/rpe_engine.gds
 
 # pictures of the grade's placed and routed top
 pictures-900: $(TOP_900_LAYOUT)/place_detail/rpe_top.png

@@ -1,12 +1,12 @@
 .PHONY: checks test-checks check-scan check-scan-engine check-scan-top check-reset check-reset-rtl check-reset-netlist \
-	check-flat check-levels check-cells check-slvt \
-	test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
+	check-flat check-levels check-cells check-slvt check-spacing \
+	test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt test-check-spacing
 
 CHECKS := $(BUILD)/checks
 PYTHON ?= python3 -B
 
-checks: check-scan check-reset check-flat check-levels check-cells check-slvt
-test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt
+checks: check-scan check-reset check-flat check-levels check-cells check-slvt check-spacing
+test-checks: test-check-scan test-check-reset test-check-flat test-check-levels test-check-cells test-check-slvt test-check-spacing
 
 # final results of both levels of the 800 MHz grade
 SHIPPED_TOP := $(TOP_LAYOUT)
@@ -14,6 +14,8 @@ FINAL_ENGINE_NETLIST ?= $(BUILD)/rpe_engine/final/rpe_engine.v
 FINAL_TOP_NETLIST ?= $(SHIPPED_TOP)/final/rpe_top.v
 FINAL_ENGINE_DEF ?= $(BUILD)/rpe_engine/final/rpe_engine.def
 FINAL_TOP_DEF ?= $(SHIPPED_TOP)/final/rpe_top.def
+FINAL_ENGINE_GDS ?= $(BUILD)/rpe_engine/final/rpe_engine.gds
+FINAL_TOP_GDS ?= $(SHIPPED_TOP)/final/rpe_top.gds
 ENGINE_CHAINS ?= $(BUILD)/rpe_engine/place_global/scan_chains.tsv
 TOP_CHAINS ?= $(SHIPPED_TOP)/place_global/scan_chains.tsv
 ENGINE_SPEF_SS ?= $(BUILD)/rpe_engine/final/rpe_engine_slow.spef
@@ -134,3 +136,14 @@ check-slvt:
 test-check-slvt:
 	sh tests/scripts/test_slvt_share.sh $(TEST_ENGINE_NETLIST) $(CHECKS)/test_slvt \
 		$(PYTHON) scripts/slvt_share.py --limit-pct $(SLVT_MAX) $(addprefix --lef ,$(KIT_CELL_LEF))
+
+# spacing of M1 to M3 at edges of every length, over the whole die of both levels, where the
+# sign-off's deck drops markers at short edges and reads a large die only in windows
+SPACING_THREADS ?= 8
+spacing_arguments = --deck scripts/metal_spacing.drc --threads $(SPACING_THREADS)
+check-spacing:
+	$(call run_check,spacing,$(PYTHON_EXE) -B scripts/metal_spacing.py $(spacing_arguments) --work $(CHECKS)/spacing \
+		rpe_engine=$(FINAL_ENGINE_GDS):rpe_engine rpe_top=$(FINAL_TOP_GDS):rpe_top)
+test-check-spacing:
+	sh tests/scripts/test_metal_spacing.sh $(PYTHON_EXE) $(CHECKS)/test_spacing \
+		$(PYTHON_EXE) -B scripts/metal_spacing.py $(spacing_arguments)
