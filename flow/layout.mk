@@ -73,7 +73,7 @@ $(BUILD)/eq/rpe_engine_final/result.txt: $(STAMPS)/engine_eq_final.sha
 # the partition's views for the top, one session a corner
 ENGINE_VIEWS := $(ENGINE_LAYOUT)/views
 define engine_view
-engine_view_$(1)_inputs := flow/engine/views.tcl $(COMMON_LAYOUT) $(ENGINE_FINAL)/rpe_engine.odb \
+engine_view_$(1)_inputs := flow/engine/views.tcl flow/common/overhang.tcl $(COMMON_LAYOUT) $(ENGINE_FINAL)/rpe_engine.odb \
 	$(ENGINE_FINAL)/rpe_engine_$(1).spef $(ENGINE_LAYOUT_SDC)
 engine_view_$(1)_settings := $(TOOL_VERSIONS) $$(engine_environment) $(1)
 $(STAMPS)/engine_view_$(1).sha: $(ENGINE_FINAL)/rpe_engine_$(1).spef

@@ -102,7 +102,7 @@ $(ENGINE_900_FINAL)/rpe_engine.gds: $(STAMPS)/engine_900_gds.sha
 # timing views, one session a corner, and the placed abstract for a first top
 ENGINE_900_VIEWS := $(ENGINE_900_LAYOUT)/views
 define engine_900_view
-engine_900_view_$(1)_inputs := flow/engine/views.tcl $(COMMON_LAYOUT) $(ENGINE_900_FINAL)/rpe_engine.odb \
+engine_900_view_$(1)_inputs := flow/engine/views.tcl flow/common/overhang.tcl $(COMMON_LAYOUT) $(ENGINE_900_FINAL)/rpe_engine.odb \
 	$(ENGINE_900_FINAL)/rpe_engine_$(1).spef $(ENGINE_900_SDC)
 engine_900_view_$(1)_settings := $(TOOL_VERSIONS) $$(engine_900_environment) $(1)
 $(STAMPS)/engine_900_view_$(1).sha: $(ENGINE_900_FINAL)/rpe_engine_$(1).spef
@@ -178,7 +178,7 @@ $(eval $(call grade_900_stage,top,cts,$(TOP_900_LAYOUT)/place_detail/rpe_top.odb
 $(eval $(call grade_900_stage,top,route_global,$(TOP_900_LAYOUT)/cts/rpe_top.odb,$(TOP_900_TIMING_SCRIPTS) $(TOP_LAYOUT_SCRIPTS)))
 $(eval $(call grade_900_stage,top,route_detail,$(TOP_900_LAYOUT)/route_global/rpe_top.odb,$(TOP_900_TIMING_SCRIPTS)))
 $(eval $(call grade_900_stage,top,eco,$(TOP_900_LAYOUT)/route_detail/rpe_top.odb,$(TOP_900_TIMING_SCRIPTS) flow/top/passthrough.tcl))
-$(eval $(call grade_900_stage,top,final,$(TOP_900_LAYOUT)/eco/rpe_top.odb,$(TOP_900_TIMING_SCRIPTS)))
+$(eval $(call grade_900_stage,top,final,$(TOP_900_LAYOUT)/eco/rpe_top.odb,$(TOP_900_TIMING_SCRIPTS) flow/common/overhang.tcl))
 $(foreach stage,place_global place_detail cts route_global route_detail eco final,$(eval top_900_$(stage)_inputs += $(ENGINE_900_TIMING_VIEWS)))
 
 layout-top-900: $(TOP_900_LAYOUT)/place_detail/rpe_top.odb

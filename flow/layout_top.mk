@@ -36,7 +36,7 @@ $(eval $(call layout_stage,top,cts,$(TOP_LAYOUT)/place_detail/rpe_top.odb,$(TOP_
 $(eval $(call layout_stage,top,route_global,$(TOP_LAYOUT)/cts/rpe_top.odb,$(TOP_TIMING_SCRIPTS) $(TOP_LAYOUT_SCRIPTS)))
 $(eval $(call layout_stage,top,route_detail,$(TOP_LAYOUT)/route_global/rpe_top.odb,$(TOP_TIMING_SCRIPTS)))
 $(eval $(call layout_stage,top,eco,$(TOP_LAYOUT)/route_detail/rpe_top.odb,$(TOP_TIMING_SCRIPTS) flow/top/passthrough.tcl))
-$(eval $(call layout_stage,top,final,$(TOP_LAYOUT)/eco/rpe_top.odb,$(TOP_TIMING_SCRIPTS)))
+$(eval $(call layout_stage,top,final,$(TOP_LAYOUT)/eco/rpe_top.odb,$(TOP_TIMING_SCRIPTS) flow/common/overhang.tcl))
 $(foreach stage,place_global place_detail cts route_global route_detail eco final,$(eval top_$(stage)_inputs += $(ENGINE_TIMING_VIEWS)))
 
 $(TOP_LAYOUT)/final/rpe_top.def $(TOP_LAYOUT)/final/rpe_top.v $(TOP_LAYOUT)/final/rpe_top_slow.spef \

@@ -59,9 +59,9 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   close $channel
   set text [regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;"]
 
-  # obstructions end at the outline
-  # the writer bloats them 0.023 um past the north and south edges, over the ends of
-  # the M5 pins, and the top's router then reaches no pin without a short
+  # obstructions are cut back to the outline, since the writer bloats them 0.023 um past the
+  # north and south edges, over the ends of the M5 pins, where the top's router then reaches
+  # no pin without a short
   if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
     error "views: $folder/rpe_engine.lef has no SIZE"
   }
@@ -84,6 +84,9 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   }
   set text [string replace $text $start $end [join $lines "\n"]]
   puts "views: $clipped obstructions cut back to $width x $height"
+
+  source flow/common/overhang.tcl
+  set text [add_overhang_obstructions $text]
 
   set channel [open $folder/rpe_engine.lef w]
   puts -nonewline $channel $text

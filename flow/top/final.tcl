@@ -83,8 +83,8 @@ check_antennas -report_file $folder/antenna.rpt
 write_sdc $folder/rpe_top.sdc
 write_abstract_lef -bloat_occupied_layers $folder/rpe_top.lef
 
-# obstructions end at the outline
-# the writer bloats them 0.023 um past the north and south edges, over the pins there
+# obstructions are cut back to the outline, since the writer bloats them 0.023 um past the
+# north and south edges, over the pins there
 set channel [open $folder/rpe_top.lef]
 set text [read $channel]
 close $channel
@@ -103,6 +103,9 @@ foreach line [split [string range $text $start $end] "\n"] {
   }
   lappend lines $line
 }
+set text [string replace $text $start $end [join $lines "\n"]]
+source flow/common/overhang.tcl
+set text [add_overhang_obstructions $text]
 set channel [open $folder/rpe_top.lef w]
-puts -nonewline $channel [string replace $text $start $end [join $lines "\n"]]
+puts -nonewline $channel $text
 close $channel
