@@ -185,4 +185,6 @@ A timing view of a placed partition has no tree, so its clock pin carries the wh
 Partition abstract
 ------------------
 
-The partition's abstract blocks M1 to M6 over its whole outline and no further. The abstract writer bloats the obstructions 0.023 um past the north and south edges, over the ends of the M5 pins, and the router could then reach no partition pin without a short (up to 2,212 violations at the pins in run R4). The partition's view step cuts them back to the outline, and the top's flow and sign-off read that abstract as it is.
+The partition's abstract blocks M1 to M6 over its whole outline. The abstract writer bloats the obstructions 0.023 um past the north and south edges, over the ends of the M5 pins, and the router could then reach no partition pin without a short (up to 2,212 violations at the pins in run R4). The partition's view step therefore cuts them back to the outline.
+
+The partition's supply grid does reach past its outline. The rails of the first and last rows are centred on the north and south edges, and the via stacks that join them to the M5 straps stand beyond the edge by up to 9 nm on M1 and M2, 17 nm on M3, 12 nm on M4 and 23 nm on M5. The view step adds every such shape, as the part of it past the outline, to the abstract as an obstruction of its own layer (8,147 rectangles, most of them V1 cuts under the rails), so the router keeps its spacing from them while the pins between them stay open. The top's own hand-off abstract is written the same way (1,304 rectangles). The top's flow and sign-off read the partition's abstract as it is.
