@@ -151,8 +151,8 @@ what = "unread_input"
 names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "every write is a full word, so the interface specification ignores the write strobes"
 
-# faults in the engine skip field and in the engines' busy flags and ingress ready, which the
-# bench must catch
+# faults in the engine skip field, in the engines' busy flags and ingress ready, in the matcher's
+# order between engines and in the parser's reset, which the bench must catch
 [[fault]]
 patch = "tests/faults/skip_alert_engine.patch"
 fails = "bench"
@@ -175,4 +175,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/idle_partial_header.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/order_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/entry_reset.patch"
 fails = "bench"

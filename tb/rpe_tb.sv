@@ -218,6 +218,7 @@ module rpe_tb;
   bit beat_transfer = 0;
   longint ingress_payload_bytes[4];
   longint beats_taken = 0;
+  longint last_beat_cycle[4] = '{0, 0, 0, 0};
   longint engine_packets[4] = '{0, 0, 0, 0};
 
   // scoreboard
@@ -291,6 +292,7 @@ module rpe_tb;
       ingress_payload_bytes[e] += payload_in_beat(packet, beat_index[e]);
     beat_index[e]++;
     if (beat_index[e] == packet.beats()) begin
+      last_beat_cycle[e] = cycle;
       current_packet[e] = null;
       beat_index[e] = 0;
     end
@@ -1068,6 +1070,7 @@ module rpe_tb;
         core_reset_pulse(6);
         wait_cycles(20);
         test_reset_phase();
+        reset_in_stream();
       end
       "lite_reset": test_lite_reset();
       "table_load": test_table_load();
@@ -1082,6 +1085,7 @@ module rpe_tb;
         core_reset_pulse(6);
         wait_cycles(20);
         test_against_ready();
+        header_order_sweep();
       end
       "protocols": begin
         test_protocols();

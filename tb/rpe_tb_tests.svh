@@ -2188,6 +2188,80 @@
       fail($sformatf("no beat sent against engine_ready waited longer than %0d cycles", longest_hold));
   endtask
 
+  // order in the matcher between engines: engine i's second packet waits behind its first one's decision
+  // while single-beat packets of engines k and then j, with i < j < k, bring their headers on consecutive
+  // cycles. Their lead over the decision is swept over more than 16 cycles, so that in one trial the
+  // matcher takes its next packet in the cycle after j's header arrives
+
+  task automatic wait_ingress_idle(string when, output bit idle);
+    int waited;
+    waited = 0;
+    idle = 1;
+    while (!ingress_idle()) begin
+      wait_cycles(1);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: beats still waiting at ingress after %0d cycles", when, waited));
+        report_missing();
+        idle = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic header_order_sweep();
+    int order[4][3] = '{'{0, 1, 2}, '{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}};
+    int i;
+    int j;
+    int k;
+    longint lead;
+    longint lead_low;
+    longint lead_high;
+    string when;
+    bit idle;
+    for (int n = 0; n < 4; n++) begin
+      i = order[n][0];
+      j = order[n][1];
+      k = order[n][2];
+      lead_low = 1 << 30;
+      lead_high = -1;
+      for (int gap = 0; gap < 20; gap++) begin
+        when = $sformatf("header order %0d, %0d, %0d, gap %0d", i, j, k, gap);
+        header_beats_ignore_ready[i] = 1;
+        send(ip_packet(flow_of(i, 35), 0, 1, 47, text("attack")));
+        send(ip_packet(flow_of(i, 36), 0, 1, 47, text("attack")));
+        wait_ingress_idle(when, idle);
+        header_beats_ignore_ready[i] = 0;
+        if (!idle)
+          return;
+        wait_cycles(gap);
+
+        // the driver takes engines in turn from next_engine, and the engines between k and j have nothing
+        // to send, so k's beat and j's beat go on consecutive cycles
+        next_engine = k;
+        send(make_packet(flow_of(k, 37), 0, 1, text("attack")));
+        send(make_packet(flow_of(j, 37), 0, 1, text("attack")));
+        wait_ingress_idle(when, idle);
+        if (!idle)
+          return;
+        if (last_beat_cycle[j] != last_beat_cycle[k] + 1)
+          fail($sformatf("%s: beats of engines %0d and %0d taken at cycles %0d and %0d, not in a row", when, k, j,
+                         last_beat_cycle[k], last_beat_cycle[j]));
+        lead = last_beat_cycle[k] - last_beat_cycle[i];
+        if (lead < lead_low)
+          lead_low = lead;
+        if (lead > lead_high)
+          lead_high = lead;
+        wait_cycles(80);
+      end
+      note($sformatf("CASE header order: engine %0d waiting, beats of engines %0d then %0d taken %0d to %0d cycles after its last beat",
+                     i, k, j, lead_low, lead_high));
+      if (lead_high - lead_low < 17)
+        fail($sformatf("header order %0d, %0d, %0d: the sweep spans only %0d cycles", i, j, k,
+                       lead_high - lead_low));
+    end
+    drain();
+  endtask
+
   // AXI4-Lite accesses against core resets at every phase of lite_clk. The core domain is in reset at most
   // five clk cycles after rst_n falls, and the front end sees the reset from the first lite_clk edge after
   // that until seven to eight clk cycles after rst_n rises, with awready, wready and arready low. The checks
@@ -2406,4 +2480,48 @@
                        phase_outcomes[waiting][write_access][0], phase_outcomes[waiting][write_access][1]));
       end
     note($sformatf("CASE %0d responses given while the front end must have seen the core reset", responses_in_reset));
+  endtask
+
+  // core resets against a stream of beats: every engine starts a long packet on an idle block, and rst_n
+  // falls 0 to 15 cycles after ingress takes the first beat, so that some resets meet beats on their way
+  // from ingress to the engines. Nothing of these packets may be scanned, counted or alerted after the
+  // reset, and the next packet of every engine must be processed as after any core reset
+
+  task automatic reset_in_stream();
+    longint start;
+    longint expected;
+    int waited;
+    string when;
+    bit idle;
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int e = 0; e < 4; e++)
+        send(tcp_packet(flow_of(e, 63), 0, 1, alert_payload(160 + 16 * e)));
+      when = $sformatf("core reset %0d cycles into a stream of beats", offset);
+      start = beats_taken;
+      waited = 0;
+      while (beats_taken == start) begin
+        wait_cycles(1);
+        if (++waited > 2000) begin
+          fail($sformatf("%s: no beat taken", when));
+          return;
+        end
+      end
+      wait_cycles(offset);
+      core_reset_pulse(3);
+      note($sformatf("CASE %s, %0d beats taken by then", when, beats_taken - start));
+      write_register(ADDRESS_CTRL, 1);
+      expected = 0;
+      for (int e = 0; e < 4; e++) begin
+        expected -= content_predicted[e];
+        send(tcp_packet(flow_of(e, 64), 0, 1, concat(text("attack passwd /etc/ "), quiet_payload(4 * e))));
+      end
+      wait_ingress_idle(when, idle);
+      if (!idle)
+        return;
+      for (int e = 0; e < 4; e++)
+        expected += content_predicted[e];
+      if (expected < 4)
+        fail($sformatf("%s: the model expects %0d content alerts from the next packets", when, expected));
+      drain(3000);
+    end
   endtask
