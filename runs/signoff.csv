@@ -34,26 +34,26 @@ rpe_top,core_area_um2,128442
 rpe_top,die_area_um2,128442
 rpe_top,excepted_endpoints,112
 rpe_top,exceptions,8
-rpe_top,hold_slack_ns,0.01021
+rpe_top,hold_slack_ns,0.010207
 rpe_top,max_delays_ns,1.25
 rpe_top,period_ns,1.25
-rpe_top,power_mw,231.841
-rpe_top,setup_slack_ns,0.111088
+rpe_top,power_mw,231.845
+rpe_top,setup_slack_ns,0.10849
 rpe_top,synth_cells,25951
 rpe_top,timed_endpoints,37734
-rpe_top,wire_length_um,890333
+rpe_top,wire_length_um,889954
 rpe_top_900,bench_decision_cycles,16
 rpe_top_900,bench_scan_bytes_per_cycle,4
-rpe_top_900,cell_area_um2,5899.88
+rpe_top_900,cell_area_um2,5899.52
 rpe_top_900,core_area_um2,128442
 rpe_top_900,die_area_um2,128442
 rpe_top_900,excepted_endpoints,112
 rpe_top_900,exceptions,8
-rpe_top_900,hold_slack_ns,0.009397
+rpe_top_900,hold_slack_ns,0.009374
 rpe_top_900,max_delays_ns,1.111
 rpe_top_900,period_ns,1.111
-rpe_top_900,power_mw,258.597
-rpe_top_900,setup_slack_ns,0.086901
+rpe_top_900,power_mw,258.601
+rpe_top_900,setup_slack_ns,0.103157
 rpe_top_900,synth_cells,25788
 rpe_top_900,timed_endpoints,37734
-rpe_top_900,wire_length_um,886653
+rpe_top_900,wire_length_um,886628
