@@ -51,10 +51,10 @@ handoff:
 	$(MAKE) engine-900-done
 	$(MAKE) handoff-top handoff-top-900
 	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(BUILD)/handoff \
-		"$$commit$${status:+-dirty}, release 1.5, the 800 MHz grade" \
+		"$$commit$${status:+-dirty}, release 1.6, the 800 MHz grade" \
 		$(ENGINE_HANDOFF_SOURCES) $(TOP_HANDOFF_SOURCES)
 	commit=$$(git rev-parse --verify HEAD) && status=$$(git status --porcelain) && tclsh flow/common/manifest.tcl $(BUILD) $(HANDOFF_900) \
-		"$$commit$${status:+-dirty}, release 1.5, the 900 MHz grade" \
+		"$$commit$${status:+-dirty}, release 1.6, the 900 MHz grade" \
 		$(ENGINE_900_HANDOFF_SOURCES) $(TOP_900_HANDOFF_SOURCES)
 
 # continuous integration: the partition through global placement with its equivalence

@@ -589,6 +589,26 @@ One row per run that reached a stage. Slack is setup at the SS corner with 5% OC
      - 0 short
      - 0
      - 530.928 x 241.92
+   * - M5
+     - rpe_top
+     - release 1.5's RTL and the partition's abstract with its supply shapes past the outline (release 1.6), partitions as in V4
+     - final; whole sign-off with --record (SIGNOFF PASS, 30), own checks pass, spacing check clean
+     - +108.5 (sign-off)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
+   * - M6
+     - rpe_top_900
+     - as M5, at 900 MHz
+     - final; whole sign-off with --record (SIGNOFF PASS, 29), own checks pass, spacing check clean
+     - +103.2 (sign-off)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0 short
+     - 0
+     - 530.928 x 241.92
 
 Records
 -------
@@ -618,3 +638,4 @@ Records
    grade_900
    release_1_4
    release_1_5
+   release_1_6
