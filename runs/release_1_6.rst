@@ -40,7 +40,13 @@ The sign-off's faults check of M5 found all eight faults of the top's configurat
     idle_partial_header caught by bench:run/test=flow_context: BENCH FAIL, after: [52648000] ERROR: engine 0 paused after 1 of 6 beats ...
     skip_byte_sum caught by bench:run/test=count_skip: BENCH FAIL, after: [22438000] ERROR: skip 0010: SNAP_BYTES rose by 639 ...
 
-The sign-off prints the line after the last one that the run printed before it failed, so the line shows where in the run the fault was met and not which check failed. For ``entry_reset`` that line comes from the first case of the core reset run, so in the sign-off's own simulator the fault was already met before the new case. In the four-state simulator the same fault fails the core reset run at power-up, before its first case, on an assertion of the engine's feed unit (``rpe_feed``, line 129). The new case was therefore not shown to catch this fault alone. The twelve runs on the unchanged RTL pass in the sign-off's bench check, and the coverage and mutant checks pass.
+The sign-off's summary quotes an early line of the run's log. In the log of ``entry_reset`` every earlier case of the core reset run passes, and the run fails in the new case, at the first reset that meets a payload beat::
+
+    [56250000] CASE core reset 8 cycles into a stream of beats, 12 beats taken by then
+    [58774000] ERROR: core reset 8 cycles into a stream of beats: beats still waiting at ingress after 2001 cycles
+    BENCH FAIL
+
+In the four-state simulator the same fault fails every run at power-up, before any case, because the flag is unknown from the start, so there only the sign-off's simulator shows the new case catching it. The twelve runs on the unchanged RTL pass in the sign-off's bench check, and the coverage and mutant checks pass.
 
 Builds and sign-off of M5 and M6
 --------------------------------
