@@ -843,5 +843,7 @@ All cycles of the window count, whether or not each engine holds input. The proj
      - the cell-list script on a case library with renamed majority and AOI211 cells, a multi-bit flop and a memory, and on the installed kit as one flavour at one corner, three flavours, every corner of one flavour and the whole library folder, each of which must give both lists; damaged copies of the script must fail it
    * - cell checks
      - no removed cell in any final netlist, and the SLVT share at each level
+   * - metal spacing
+     - the kit's M1 to M3 edge spacing (18 nm) and corner spacing (20 nm) at edges of every length, over the whole die of each level's final GDS, where the sign-off's DRC deck measures no short edge against a longer one
 
 Each of these checks must be seen to fail once on a bad input before it is relied on. CI runs the lock, design and bench checks of sign-off (with mutants once the bench passes), the flow through global placement of the engine with an equivalence check of its last netlist against the RTL, the early sign-off checks on both levels and the floorplan check. For the 900 MHz grade it runs the early sign-off on both levels' synthesized netlists and the lock, design and bench checks of both of the grade's configurations.
